@@ -1,0 +1,130 @@
+=============================
+Sangeang-OFD Design Review
+=============================
+
+1. Review
+=========
+
+The plan was reviewed before design work by readers who had no part in it and
+who had only the requirements and the plan. They worked concrete cases through it
+step by step, recomputed its budgets and reported only faults that they could
+show, each with its failing case. Every finding was checked against the plan,
+and the plan was fixed. The table below was made before design work began. Rows DR-8
+to DR-10 come from a second reading of the plan and were fixed in the same way.
+
+2. Findings
+===========
+
+The findings are listed below with the test or run that covers each. Bench runs
+are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 38 26 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - High
+     - The root gate's enable came straight from s_axis_tvalid. At SS the path
+       from the west pins to the root clock gate had +35 ps of slack with a
+       330 ps tree and about -115 ps with a stock 480 ps tree, and the gate's
+       clock pin sat about 300 ps from the mean arrival. With a registered
+       tvalid instead, an s_axis_tready held high while the clock was stopped
+       accepted beat 0 of a frame on a gated edge, and every later pass was one
+       beat off.
+     - A free-running wake register samples s_axis_tvalid. s_axis_tready is low
+       while the gated clock is stopped and rises only after an edge that passes
+       the gate. Port registers hold by multiplexer, not by synthesized clock
+       gates.
+     - ``+test=idle`` (a frame started from idle, every beat checked once
+       against the model). Setup and port-skew checks of the sign-off run on the
+       wake and root-enable paths.
+   * - DR-2
+     - High
+     - BUSY fell with S7's last bank write. The last beat then waited in the
+       egress output register with the FIFO empty, the edge that would complete
+       its handshake was gated, and the sink took the same tlast beat again at
+       every later edge.
+     - The gate's enable has the term "egress holds a beat" (FIFO not empty or
+       m_axis_tvalid).
+     - ``+test=idle`` (exactly 2,048 beats per step and none after the last
+       tlast, for every frame followed by idle time). ``+test=backpressure +seed=3``.
+   * - DR-3
+     - High
+     - A register write while idle opened the gate and the core acknowledged.
+       The requester dropped reg_req, and no enable term was left to clock the
+       acknowledge low, so reg_ack stayed high and the next access hung.
+     - The gate's enable has the term "handshake not at rest" (synchronized
+       request differs from acknowledge).
+     - ``+test=registers`` (back-to-back reads and writes while idle, with a
+       watchdog).
+   * - DR-4
+     - High
+     - A core reset 0.2 ns after the acknowledge was set cleared the acknowledge
+       and the read data. The register side had already sampled the acknowledge,
+       so ID read as 0 and was acknowledged during the reset, and the access was
+       then performed again after it.
+     - The request synchronizer has no reset. The acknowledge and the read-data
+       hold register are cleared by the core reset only while the synchronized
+       request is low. The minimum lengths are 16 core_clk and 8 reg_clk cycles.
+     - ``+test=reset_core +seed=4`` (a core reset started in each cycle of a
+       register read and of a write, with one outcome per access).
+   * - DR-5
+     - Medium
+     - A synchronous reset cleared s_axis_tready at the same edge at which a
+       beat was handshaken, so a transfer completed at the edge where the reset
+       took effect. reg_ack did the same at a register-port reset.
+     - s_axis_tready, m_axis_tvalid and reg_ack are the AND of their register
+       with the domain's synchronized reset, which is seen at the second edge
+       after the port falls.
+     - ``+test=reset_core +seed=4`` and ``+test=reset_reg +seed=5`` (each reset
+       alone in mid-traffic and in every phase of a handshake, with an access in
+       the first cycle after it ends). Four-state Icarus check of the control
+       outputs after reset.
+   * - DR-6
+     - High
+     - With LANES = 6, 16,384 mod 6 = 4, so the last group of S0 held two cells
+       of S1, whose reads wait for the last S0 write in that same group, and the
+       block deadlocked. Uniform flow also split some groups over two patches,
+       for a ratio of 1.125 to 1.25 against the throughput limit of 1.01.
+     - LANES is 4 or 8 only.
+     - ``make check-lanes`` (an elaboration with LANES = 6 must fail).
+       ``+test=throughput`` (FIGURE step_cycles and FIGURE lanes against the
+       throughput goal).
+   * - DR-7
+     - Medium
+     - The sizing rule was applied to synthesized cells, while the requirement
+       counts placed cells. Hold buffers at the SRAM inputs and on scan paths,
+       the clock tree and repair add about 6,000 to 11,000 cells, so a synthesis
+       of 50,000 places at 56,000 to 61,000. The estimate also had no row for
+       the lane sideband from stage S to L1 (about 1,100 flops).
+     - LANES is chosen from placed cells after one trial placement. The estimate
+       has the sideband row.
+     - Trial placement record ``runs/trial-lanes.rst`` (synthesized and placed
+       cells at the chosen LANES, with the choice).
+   * - DR-8
+     - High
+     - After a core reset in mid-frame the source kept offering a stale beat of
+       the abandoned frame. The beat became grid beat 0 of the next frame and
+       shifted every later pass by one beat.
+     - CTRL.DISCARD makes the ingress accept and drop beats with the counters
+       held at grid beat 0, and software recovers with it after a core reset.
+     - ``+test=stale``
+   * - DR-9
+     - High
+     - A register-port reset cleared the register side's address and data while
+       the core still saw the request, so the core could perform a write to a
+       mixed address.
+     - The held address, write-enable and write-data registers have no reset and
+       are loaded only when a new request is raised.
+     - ``+test=reset_reg +seed=5``
+   * - DR-10
+     - Medium
+     - The outcome of a write of 1 to ERROR bit 0 in the core cycle of a new
+       framing error was not defined, so the error could be lost.
+     - The error wins, and the bit stays 1.
+     - ``+test=framing``

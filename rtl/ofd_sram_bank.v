@@ -1,0 +1,23 @@
+// ------------------------------------------------------------------
+// ofd_sram_bank.v: one 256x128 single-port grid bank
+// ------------------------------------------------------------------
+
+module ofd_sram_bank (
+    input          clk,
+    input          enable,
+    input          write,
+    input  [7:0]   address,
+    input  [127:0] write_data,
+    output [127:0] read_data
+);
+
+    fakeram_256x128 u_sram (
+        .rd_out  (read_data),
+        .addr_in (address),
+        .we_in   (write),
+        .wd_in   (write_data),
+        .clk     (clk),
+        .ce_in   (enable)
+    );
+
+endmodule

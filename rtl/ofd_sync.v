@@ -1,0 +1,24 @@
+// ----------------------------------------------------------------------------
+// ofd_sync.v: two-flop synchronizer
+// ----------------------------------------------------------------------------
+
+module ofd_sync #(
+    parameter WIDTH = 1
+) (
+    input              clk,
+    input  [WIDTH-1:0] d,
+    output [WIDTH-1:0] q
+);
+
+    reg [WIDTH-1:0] first_stage;
+    reg [WIDTH-1:0] second_stage;
+
+    // No reset, so that the reset synchronizers can use it too
+    always @(posedge clk) begin
+        first_stage  <= d;
+        second_stage <= first_stage;
+    end
+
+    assign q = second_stage;
+
+endmodule

@@ -1,0 +1,36 @@
+// ------------------------------------------------------------------
+// fakeram_256x128.v: simulation model of the 256x128 SRAM
+// ------------------------------------------------------------------
+
+module fakeram_256x128 (
+    rd_out,
+    addr_in,
+    we_in,
+    wd_in,
+    clk,
+    ce_in
+);
+
+    output reg [127:0] rd_out;
+    input      [7:0]   addr_in;
+    input              we_in;
+    input      [127:0] wd_in;
+    input              clk;
+    input              ce_in;
+
+    reg        [127:0] memory [0:255];
+
+    // A write replaces the word, and a read in the same cycle returns the old word.
+    // The output is unknown after an edge without chip enable.
+    always @(posedge clk) begin
+        if (ce_in) begin
+            rd_out <= memory[addr_in];
+            if (we_in) begin
+                memory[addr_in] <= wd_in;
+            end
+        end else begin
+            rd_out <= {128{1'bx}};
+        end
+    end
+
+endmodule
