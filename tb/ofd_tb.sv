@@ -246,6 +246,7 @@ module ofd_tb;
     // sink
     int          sink_percent = 100;
     bit          sink_block = 1'b0;
+    int          sink_stop_total = -1;
 
     // expected egress
     int          expected_frames [$];
@@ -317,7 +318,7 @@ module ofd_tb;
     // ==============================================================
 
     always @(negedge core_clk) begin
-        if (sink_block) begin
+        if (sink_block || out_total == sink_stop_total) begin
             m_axis_tready = 1'b0;
         end else if (sink_percent >= 100) begin
             m_axis_tready = 1'b1;
@@ -837,6 +838,11 @@ module ofd_tb;
         step_cycles = real'(step_first[7] - step_first[1]) / 6.0;
 
         $display("FIGURE step_cycles %0.1f", step_cycles);
+
+        // Uniform flow retires every group with one patch, so a step period
+        // beyond the throughput goal means a lane group was split.
+        if (step_cycles * lanes > 1.01 * 16384.0)
+            fail($sformatf("step_cycles %0.1f misses the throughput goal at %0d lanes", step_cycles, lanes));
         $display("FIGURE load_start_ns %0d", $rtoi(load_start));
         $display("FIGURE load_end_ns %0d", $rtoi(load_end));
         expect_idle(2);
@@ -1003,6 +1009,8 @@ module ofd_tb;
         int b, p, n, h;
         int p2, n2;
         int accepted;
+        int resume;
+        int held;
 
         load_frame(RANDOM);
         load_frame(UNIFORM);
@@ -1042,7 +1050,40 @@ module ofd_tb;
                 end
                 reg_write(CTRL, ENABLE);
 
-                wait_frames(1, 90000);
+                wait_egress(7 * STEP_BEATS + 1500, 90000);
+                pressure_on = 1'b0;
+            end
+        join
+
+        // S7's last group waits for a credit while the next grid is offered
+        resume = 7 * STEP_BEATS + STEP_BEATS - CREDITS - 1;
+        sink_stop_total = resume;
+        wait_egress(resume, 20000);
+        wait_core(300);
+        if (in_total < FRAME_IN) begin
+            fail($sformatf("%0d of S7's beats taken while its last group waits for a credit",
+                in_total - FRAME_IN + STEP_BEATS));
+        end
+        held = in_total - FRAME_IN;
+        sink_stop_total = -1;
+
+        // The first handshake returns a credit, which starts that group at the
+        // next edge at the earliest, and its block reaches the collector ten
+        // edges after the issue. The skid register keeps the grid beats that it
+        // took until the block is written, so the next grid beat is taken twelve
+        // edges after the handshake at the earliest.
+        wait_source(held + 1, 2000);
+        if (in_cycle[held] - out_cycle[resume] < 12) begin
+            fail($sformatf("grid beat %0d taken %0d cycles after S7's last credit returned, before its last block",
+                held, in_cycle[held] - out_cycle[resume]));
+        end
+
+        // the next frame under pressure again
+        pressure_on = 1'b1;
+        fork
+            pressure();
+            begin
+                wait_frames(1, 20000);
                 wait_egress(FRAME_OUT + STEP_BEATS + 300, 30000);
                 pressure_on = 1'b0;
             end
