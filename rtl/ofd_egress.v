@@ -38,7 +38,8 @@ module ofd_egress (
     reg  [DEPTH-1:0] read_select;
 
     reg              output_valid;
-    reg  [WIDTH-1:0] output_word;
+    reg  [63:0]      output_data;
+    reg  [3:0]       output_side;
 
     reg  [4:0]       held_count;
     reg  [4:0]       credit_count;
@@ -126,14 +127,23 @@ module ofd_egress (
     // m_axis_tready off all but the last multiplexer.
     always @(posedge clk) begin
         if (output_free) begin
-            output_word <= fifo_empty ? beat_word : head_word;
+            output_data <= fifo_empty ? beat_word[63:0] : head_word[63:0];
+        end
+    end
+
+    // tlast and tuser are reset so that no control output is unknown
+    always @(posedge clk) begin
+        if (rst) begin
+            output_side <= 4'd0;
+        end else if (output_free & (beat_valid | ~fifo_empty)) begin
+            output_side <= fifo_empty ? beat_word[WIDTH-1:64] : head_word[WIDTH-1:64];
         end
     end
 
     assign m_axis_tvalid = output_valid & ~rst;
-    assign m_axis_tdata  = output_word[63:0];
-    assign m_axis_tlast  = output_word[64];
-    assign m_axis_tuser  = output_word[67:65];
+    assign m_axis_tdata  = output_data;
+    assign m_axis_tlast  = output_side[0];
+    assign m_axis_tuser  = output_side[3:1];
 
     assign active        = output_valid;
 

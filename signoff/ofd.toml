@@ -38,3 +38,5 @@ reason = "scan flops and chains are inserted after synthesis"
 
 [power]
 workload = "test=throughput"
+from_ns  = "load_start_ns"
+to_ns    = "load_end_ns"
