@@ -50,8 +50,8 @@ Open:
 - The design is not signed off.
 - `m_axis_tready` and `reg_req` reach their first registers through logic (the egress output
   multiplexer and FIFO pointers, and the reg-side load enable) rather than straight into a
-  flip-flop as the plan's timing rules ask. Both paths meet timing after placement
-  (`m_axis_tready` with the smallest slack, +16.8 ps class).
+  flip-flop as the plan's timing rules ask. Both paths meet timing after placement in place-1,
+  whose worst path runs from the ingress read pointer into the C1 registers (+16.8 ps).
 - Three mutants survive; none is seen at the ports: a slot tag bit that only repeats the grid-beat
   interlock condition, and two SRAM enables that add reads whose data nothing uses.
 - `test=backpressure` with `+seed=12` (not one of the listed runs) fails a STATUS.HELD check in
