@@ -20,9 +20,8 @@ block produces eight cells per cycle when a group of lanes shares a source patch
 and one cell per cycle at worst. Configuration and status use a register port on
 its own 250 MHz clock.
 
-The targets of the block are listed below. A figure marked planned comes from this
-plan and is replaced by the measured one once the run that measures it has been
-made. No figure in this revision has been measured yet.
+The targets of the block are listed below with the planned figures. Measured
+figures are given in the sections that derive them, with the run that made each.
 
 =============================  ==========================================  ===========================================
 Item                           Target                                      Planned
@@ -235,7 +234,8 @@ Edge   Stage  Registered at the edge
 
 The egress handshake is therefore 16 cycles after the ingress handshake, against
 the limit of 18. At LANES = 4 the second half of a beat is issued one cycle after
-the first, which adds one cycle (17). These latencies are planned.
+the first, which adds one cycle (17). The bench measured 16 cycles at LANES = 8
+(``+test=latency``, commit f0ba6f6).
 
 5.3 Throughput and step boundaries
 ----------------------------------
@@ -249,7 +249,8 @@ that write, so the scheduler issues nothing for about 13 cycles. A step at
 LANES = 8 therefore takes about 2,048 + 13 = 2,061 cycles, against the limit of
 2,068 (1.01 x 16,384 / 8). At LANES = 4 it takes about 4,109 cycles against
 4,136. A whole frame at LANES = 8 takes about 17,000 cycles (17 us), of which
-pass G takes 512. These figures are planned.
+pass G takes 512. The bench measured 2,060 cycles per step at LANES = 8
+(``+test=throughput``, commit f0ba6f6), a ratio of 1.006.
 
 6. Patch Scheduler and Fit Rule
 ===============================
@@ -614,6 +615,10 @@ cells, so 46,000 synthesized cells are expected to place at 52,000 to 57,000. At
 LANES = 4 the crossbar, the lanes and the sideband halve, which gives about
 32,000 synthesized and 38,000 to 43,000 placed cells. All of these are planned.
 
+The trial runs measured 42,115 logic cells at synthesis and 45,505 placed cells
+before the clock tree at LANES = 8 (run place-1, commit adcd72c), and 26,842 and
+29,130 at LANES = 4 (``runs/trial-lanes.rst``). LANES = 8 is therefore kept.
+
 The first synthesis at LANES = 8 is placed once, and LANES is then set to
 whichever of 4 and 8 brings placed cells nearest 50,000. The choice is made from
 the placed cells of that trial placement, not from synthesis. If the design is
@@ -643,6 +648,10 @@ Core height, sqrt(34,108 / 1.25)               165.2 um
 Core width, 1.25 x height                      206.5 um
 Free area for standard cells                   22,872 um2
 =============================================  ====================
+
+The first placement (run place-1, commit adcd72c) sized the core from the
+measured cell area at 210.65 um x 168.48 um, with a starting utilization of
+51.82%.
 
 14.2 Macros
 -----------
