@@ -137,9 +137,32 @@ ci-flow: $(BUILD)/4_1_global.odb
 clean:
 	rm -rf $(BUILD)
 
+SIGNOFF_J ?= 8
+
+include flow/backend.mk
+
+# ---------------------------------------------------------------- sign-off
+
+# A release run starts from an empty build folder, builds every stage to the
+# views and runs the sign-off command and the project's own checks.
+.PHONY: signoff own-checks
+signoff:
+	rm -rf $(BUILD) build/signoff/ofd
+	$(MAKE) --no-print-directory backend
+	status=0; \
+	signoff run signoff/ofd.toml -j $(SIGNOFF_J) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	scripts/xcheck.sh
+	scripts/xcheck.sh $(BUILD)/views/ofd.v
+	scripts/scan_shift.sh $(BUILD)/views/ofd.v $(BUILD)/scan_chains.txt
+	$(OPENROAD) -db $(BUILD)/final/ofd.odb scripts/vt_mix.tcl
+	scripts/idle_power.sh $(BUILD)/views/ofd.v $(BUILD)/views/ofd_SS.spef
+
 # ---------------------------------------------------------------- continuous integration
 
-SIGNOFF_J ?= 8
 
 .PHONY: ci bench early xcheck
 bench:

@@ -13,4 +13,9 @@ Run        Commit     Stage         WNS (ps)    TNS (ps)   Hold      Overflow   
 trial-4    f71b39c    placement     +32.5       0          -         0           -      4,727        trial-lanes.rst
 trial-8    f71b39c    placement     +29.1       0          -         0           -      7,166        trial-lanes.rst
 place-1    adcd72c    placement     +16.8       0          -         0           -      7,186        place-density.rst
+cts-a      adcd72c    clock tree    -111.9      -226.6     -58.7     -           -      -            backend-1.rst
+cts-c      (1)        clock tree    +6.2        0          +14.5     -           -      -            backend-1.rst
+groute-c   (1)        global route  +2.1        0          -23.7     0           -      -            backend-1.rst
 =========  =========  ============  ==========  =========  ========  ==========  =====  ===========  ===============================
+
+(1) The commit that adds ``flow/cts.tcl`` and ``flow/route.tcl``.

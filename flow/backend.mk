@@ -1,0 +1,78 @@
+# ------------------------------------------------------------------
+# backend.mk: scan stitching, clock tree, routing, ECO and views
+# ------------------------------------------------------------------
+
+# Included from the Makefile, whose BUILD, STAMPS, run and stamp it uses.
+
+# ---------------------------------------------------------------- stage inputs
+
+STITCH_INPUTS = flow/stitch.tcl $(FLOW_COMMON) $(STAMPS)/place.sha
+CTS_INPUTS    = flow/cts.tcl flow/corners.tcl flow/summary.tcl flow/parasitics.tcl \
+                $(FLOW_COMMON) $(CONSTRAINTS) $(STAMPS)/stitch.sha
+ROUTE_INPUTS  = flow/route.tcl flow/corners.tcl flow/summary.tcl flow/parasitics.tcl \
+                $(FLOW_COMMON) $(CONSTRAINTS) $(STAMPS)/cts.sha
+ECO_INPUTS    = flow/eco.tcl flow/corners.tcl flow/summary.tcl flow/parasitics.tcl \
+                $(FLOW_COMMON) $(CONSTRAINTS) $(STAMPS)/route.sha
+FINISH_INPUTS = flow/finish.tcl flow/layout_picture.py $(FLOW_COMMON) $(STAMPS)/eco.sha
+VIEWS_INPUTS  = flow/views.tcl flow/corners.tcl flow/parasitics.tcl $(FLOW_COMMON) \
+                $(CONSTRAINTS) $(STAMPS)/finish.sha
+
+$(STAMPS)/stitch.sha: $(STITCH_INPUTS) FORCE ; $(call stamp)
+$(STAMPS)/cts.sha:    $(CTS_INPUTS) FORCE    ; $(call stamp)
+$(STAMPS)/route.sha:  $(ROUTE_INPUTS) FORCE  ; $(call stamp)
+$(STAMPS)/eco.sha:    $(ECO_INPUTS) FORCE    ; $(call stamp)
+$(STAMPS)/finish.sha: $(FINISH_INPUTS) FORCE ; $(call stamp)
+$(STAMPS)/views.sha:  $(VIEWS_INPUTS) FORCE  ; $(call stamp)
+
+# ---------------------------------------------------------------- scan and clock tree
+
+$(BUILD)/5_1_stitch.odb: $(STAMPS)/stitch.sha | $(BUILD)/4_place.odb
+	$(call run,5_1_stitch,$(OPENROAD) flow/stitch.tcl)
+
+$(BUILD)/5_2_cts.odb: $(STAMPS)/cts.sha | $(BUILD)/5_1_stitch.odb
+	$(call run,5_2_cts,$(OPENROAD) flow/cts.tcl)
+	@cat $(BUILD)/reports/cts_summary.txt | grep '^cts_repaired:'
+
+.PHONY: stitch cts
+stitch: $(BUILD)/5_1_stitch.odb
+cts: $(BUILD)/5_2_cts.odb
+
+# ---------------------------------------------------------------- routing
+
+# One session routes globally and in detail, and writes both databases and
+# the routed parasitics that the ECO reads.
+$(BUILD)/6_2_route.odb: $(STAMPS)/route.sha | $(BUILD)/5_2_cts.odb
+	$(call run,6_route,$(OPENROAD) flow/route.tcl)
+	@grep '^groute_repaired:' $(BUILD)/reports/route_summary.txt
+
+$(BUILD)/6_3_eco.odb: $(STAMPS)/eco.sha | $(BUILD)/6_2_route.odb
+	$(call run,6_3_eco,$(OPENROAD) flow/eco.tcl)
+
+.PHONY: route eco
+route: $(BUILD)/6_2_route.odb
+eco: $(BUILD)/6_3_eco.odb
+
+# ---------------------------------------------------------------- final layout
+
+FINAL = $(BUILD)/final
+
+$(FINAL)/ofd.gds: $(STAMPS)/finish.sha | $(BUILD)/6_3_eco.odb
+	$(call run,6_4_finish,$(OPENROAD) flow/finish.tcl)
+
+.PHONY: finish
+finish: $(FINAL)/ofd.gds
+
+# ---------------------------------------------------------------- views
+
+# Each corner and mode in its own session; the SDCs read the slow SPEF.
+VIEWS = $(BUILD)/views
+
+$(VIEWS)/ofd.lef: $(STAMPS)/views.sha | $(FINAL)/ofd.gds
+	$(call run,7_views_SS,VIEW=SS $(OPENROAD) flow/views.tcl)
+	$(call run,7_views_FF,VIEW=FF $(OPENROAD) flow/views.tcl)
+	$(call run,7_views_func,VIEW=func $(OPENROAD) flow/views.tcl)
+	$(call run,7_views_shift,VIEW=shift $(OPENROAD) flow/views.tcl)
+
+.PHONY: views backend
+views: $(VIEWS)/ofd.lef
+backend: views

@@ -1,0 +1,353 @@
+# ------------------------------------------------------------------
+# cts.tcl: clock tree and timing repair at both corners
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] summary.tcl]
+
+read_db $build_dir/5_1_stitch.odb
+source [file join [file dirname [info script]] corners.tcl]
+read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
+source [file join [file dirname [info script]] parasitics.tcl]
+
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
+
+set block   [ord::get_db_block]
+set db      [ord::get_db]
+set reports $build_dir/reports
+file mkdir $reports
+file delete $reports/cts_summary.txt
+
+# ---------------------------------------------------------------- SRAM clock pins
+
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# well before the registers that talk to them. Their clock pins are taken
+# off the net here and hung on the register tree once it is built.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        lappend srams [list $inst [$pin getNet]]
+        $pin disconnect
+    }
+}
+
+# ---------------------------------------------------------------- clock gates by region
+
+# Synthesis gives one clock gate to each enable, and some enables cover
+# registers both in the logic band and in the channels between SRAM pairs.
+# The clock wire between them detours over the macros, which the tree
+# builder's estimate does not see (a 13-flop gate reached 770 ps against a
+# mean of 410 after global routing). Such a gate is cloned, one copy for
+# each region, each placed among its own registers.
+set band_top 0
+set sram_boxes {}
+foreach pair $srams {
+    set box [[lindex $pair 0] getBBox]
+    lappend sram_boxes $box
+    set band_top [expr {max($band_top, [$box yMax])}]
+}
+
+proc sink_region {inst} {
+    global band_top sram_boxes
+    lassign [center $inst] x y
+    if {$y >= $band_top} {
+        return logic
+    }
+    set left 0
+    foreach box $sram_boxes {
+        if {[$box xMax] <= $x} {
+            incr left
+        }
+    }
+    return channel$left
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set clones 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [[[$gate findITerm CLK] getNet] getBTerms] ne ""} {
+        continue
+    }
+    set groups {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            dict lappend groups [sink_region [$iterm getInst]] $iterm
+        }
+    }
+    if {[dict size $groups] < 2} {
+        continue
+    }
+    set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+        [concat {*}[lmap {region sinks} $groups { list $region [llength $sinks] }]]] 0]
+    dict for {region sinks} $groups {
+        if {$region eq $largest} {
+            continue
+        }
+        set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$region]
+        set net   [odb::dbNet_create $block [$gate getName]_${region}_clock]
+        foreach pin {CLK ENA SE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$clone findITerm GCLK] connect $net
+        set x 0
+        set y 0
+        foreach iterm $sinks {
+            $iterm disconnect
+            $iterm connect $net
+            lassign [center [$iterm getInst]] sink_x sink_y
+            incr x $sink_x
+            incr y $sink_y
+        }
+        $clone setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+        $clone setPlacementStatus PLACED
+        incr clones
+    }
+}
+puts "cts: $clones clock gates cloned by region"
+
+# The gates come from synthesis in RVT, whose delay grows from FF to SS
+# faster than that of the SLVT tree buffers, so a tree balanced at one
+# corner drifts at the other and hold repair pays for it. SLVT gates of the
+# next drive track the tree buffers.
+foreach gate [$block getInsts] {
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+        $gate swapMaster [$db findMaster ICGx2_ASAP7_75t_SL]
+    }
+}
+
+# The scan chains brought new loads and wires since placement's repair.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# ---------------------------------------------------------------- tree
+
+# The platform estimates clock wires at 51 ohm/um. The tree's upper nets
+# are routed on M4 to M7, and it is built for M5's 19 ohm/um.
+set_wire_rc -clock -layer M5
+
+# SLVT clock buffers take about 50 ps off the insertion delay at SS, which
+# the enables of the clock gates need. They are a few hundred cells.
+# Leaf clusters stay within 20 um, so that none spans two channels between
+# SRAM pairs, whose leaf wire would detour over the macros. The builder's
+# dummy loads are left out, since with two corners loaded it finds no
+# layout for them (CTS-0118).
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_SL \
+    -sink_clustering_enable -sink_clustering_max_diameter 20 -repair_clock_nets -dont_use_dummy_load
+
+# ---------------------------------------------------------------- constraints on the built tree
+
+# Port delays now count from the mean arrival at the registers.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- SRAMs on the register tree
+
+# Each SRAM gets a buffer of its own beside its clock pin, so that its
+# 25 fF pin loads no leaf net. The buffer is driven from the net one level
+# above the leaf buffer nearest the pin, so the SRAM is clocked about one
+# buffer ahead of the registers beside it, which eases the 50 ps hold of
+# its inputs. A higher net lies farther away, and its wire delay takes the
+# gain back.
+proc leaf_buffers {root} {
+    set leaves {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            foreach load [$output getITerms] {
+                if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+                    lappend leaves $inst
+                    break
+                }
+            }
+            lappend nets $output
+        }
+    }
+    return [lsort -unique $leaves]
+}
+
+proc driver_input {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            return [[$inst findITerm A] getNet]
+        }
+    }
+    return $net
+}
+
+set sram_index 0
+foreach pair $srams {
+    lassign $pair sram root
+    set pin   [[$sram findITerm clk] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set nearest ""
+    foreach leaf [leaf_buffers $root] {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+    set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_$sram_index]
+    set net    [odb::dbNet_create $block sram_clock_$sram_index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [driver_input [[$nearest findITerm A] getNet]]
+    [$buffer findITerm Y] connect $net
+    [$sram findITerm clk] connect $net
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {min($pin_x, [$core xMax] - 2000)}] [expr {min($pin_y + 3000, [$core yMax] - 270)}]
+    $buffer setPlacementStatus PLACED
+    puts "cts: [$sram getName] clocked beside [$nearest getName], [expr {$best / 1000.0}] um from its pin"
+    incr sram_index
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- branch balance
+
+# The tree builder balances its branches with chains of delay buffers,
+# coarsely: the registers right below the root gate come out about 25 ps
+# later than those below a second gate, and the free-running flops about
+# 30 ps later than the mean. Buffers of those chains are removed while that
+# brings the branches nearer, at SS. The wake register takes a port, so its
+# branch must sit at the mean.
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Gates between a clock net and the port, and the single-load buffers on
+# the way, which are the delay chains.
+proc clock_path {net} {
+    set gates 0
+    set chain {}
+    while {[set driver [clock_driver $net]] ne ""} {
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            incr gates
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            if {[llength [[[$driver findITerm Y] getNet] getITerms]] == 2} {
+                lappend chain [$driver getName]
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    list $gates $chain
+}
+
+proc branch_means {} {
+    global block
+    set sums {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+        set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+        set gates [lindex [clock_path $net] 0]
+        dict incr counts $gates
+        if {![dict exists $sums $gates]} {
+            dict set sums $gates 0.0
+        }
+        dict set sums $gates [expr {[dict get $sums $gates] + [dict get $corners SS]}]
+    }
+    dict map {gates sum} $sums { expr {[sta::time_sta_ui $sum] / [dict get $counts $gates]} }
+}
+
+proc trim_chain {chain offset_command} {
+    set offset [uplevel #0 $offset_command]
+    foreach name $chain {
+        if {$offset < 10} {
+            break
+        }
+        set cell [get_cells -quiet $name]
+        if {[llength $cell] != 1} {
+            error "cts: delay buffer $name not found"
+        }
+        remove_buffers $cell
+        estimate_parasitics -placement
+        set offset [uplevel #0 $offset_command]
+    }
+    return $offset
+}
+
+proc direct_offset {} {
+    set means [branch_means]
+    expr {[dict get $means 1] - [dict get $means 2]}
+}
+
+# The mean is taken first, since it brings the timing up to date.
+proc free_offset {} {
+    set mean  [mean_clock_arrival core_clk SS]
+    set pin   [get_pins {u_clock_ctrl.wake$_SDFF_PP0_/CLK}]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    expr {[sta::time_sta_ui [dict get $times core_clk SS]] - $mean}
+}
+
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lassign [clock_path [[$inst findITerm CLK] getNet]] gates chain
+        if {$gates == 1} {
+            set direct_chain $chain
+            break
+        }
+    }
+}
+set wake_chain [lindex [clock_path [[$block findITerm {u_clock_ctrl.wake$_SDFF_PP0_/CLK}] getNet]] 1]
+
+set offset [trim_chain $direct_chain direct_offset]
+puts [format "cts: registers below the root gate %.1f ps after those below a second gate at SS" $offset]
+set offset [trim_chain $wake_chain free_offset]
+puts [format "cts: free-running branch %.1f ps from the mean arrival at SS" $offset]
+report_stage_summary cts_tree $reports/cts_summary.txt
+
+# ---------------------------------------------------------------- timing repair
+
+# Setup is repaired in the functional mode. For hold, scan_en is left free,
+# so that the shift paths through SI are repaired along with the functional
+# ones. Sign-off then holds scan_en in each mode.
+# The SRAM's own 50 ps hold at its inputs rests on a typical view, so every
+# hold check keeps a margin. The kit's delay cells (HB*xp67) are barred
+# with the other fractional drives, but hold repair may use them: they
+# take less than half the buffers that BUFx2 alone would.
+set hold_margin 15
+repair_timing -setup -repair_tns 100 -max_passes 10
+unset_case_analysis [get_ports scan_en]
+unset_dont_use [get_lib_cells {HB*_ASAP7*}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+set_dont_use [get_lib_cells {HB*_ASAP7*}]
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 100 -max_passes 5
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ---------------------------------------------------------------- reports
+
+estimate_parasitics -placement
+report_stage_summary cts_repaired $reports/cts_summary.txt
+report_checks -path_delay max -group_path_count 10 -format summary -digits 1 > $reports/cts_worst_paths.txt
+report_checks -path_delay min -group_path_count 10 -format summary -digits 1 >> $reports/cts_worst_paths.txt
+report_cell_usage -file $reports/cts_cells.txt
+
+write_db $build_dir/5_2_cts.odb

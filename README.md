@@ -30,7 +30,9 @@ SRAM is an estimate.
 | Starting utilization | 52% | 51.82% | place-1, adcd72c |
 | Outline | 1.25:1 | core 210.65 x 168.48 um | place-1, adcd72c |
 | Setup at SS after placement | within 50 ps of 1.0 ns | WNS +16.8 ps, TNS 0 (ideal clocks) | place-1, adcd72c |
-| Global-route overflow | 0 | 0 | place-1, adcd72c |
+| Global-route overflow | 0 | 0 | place-1, adcd72c; groute-c |
+| Setup at SS, FF hold after the tree (flow's own timing) | met | +6.2 ps setup, +14.5 ps hold, 4,011 hold buffers | cts-c, see `runs/backend-1.rst` |
+| Setup at SS, FF hold after global route (flow's own timing) | met | +2.1 ps setup, -23.7 ps hold (TNS -86 ps) | groute-c, see `runs/backend-1.rst` |
 | Setup and hold, both modes, SS and FF, routed | met | not run yet | - |
 | Static IR drop | <= 3% per rail | not run yet | - |
 | Idle standard-cell power | <= 15% of full load | not run on a routed netlist yet | - |
@@ -45,8 +47,12 @@ the self-checking bench, constraints for `func` and `shift`, and the flow throug
 LANES = 8 was chosen from placed cells (`runs/trial-lanes.rst`).
 
 Open:
-- Scan stitching, clock tree, routing, ECO, fill, GDS and the hand-off views; the full `signoff`
-  run and `make signoff` have not been run.
+- The stages after placement are written (`flow/stitch.tcl`, `cts.tcl`, `route.tcl`, `eco.tcl`,
+  `finish.tcl`, `views.tcl`, with `make signoff` to run them all and the sign-off). Scan stitching,
+  the clock tree and global routing have run (`runs/backend-1.rst`); detailed routing, the ECO,
+  fill, GDS and the views have not finished, and neither `make signoff` nor a full `signoff` run
+  has been made. Hold at FF is 23.7 ps short after global routing, and one clock branch arrives
+  185 ps after the mean.
 - The design is not signed off.
 - `m_axis_tready` and `reg_req` reach their first registers through logic (the egress output
   multiplexer and FIFO pointers, and the reg-side load enable) rather than straight into a
