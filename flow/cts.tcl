@@ -134,12 +134,15 @@ set_wire_rc -clock -layer M5
 # SLVT clock buffers take about 50 ps off the insertion delay at SS, which
 # the enables of the clock gates need. They are a few hundred cells.
 # Leaf clusters stay within 20 um, so that none spans two channels between
-# SRAM pairs, whose leaf wire would detour over the macros. The builder's
-# dummy loads are left out, since with two corners loaded it finds no
-# layout for them (CTS-0118).
+# SRAM pairs, whose leaf wire would detour over the macros. Global routing
+# lengthens the long nets between the clock gates well beyond the
+# builder's estimate (one branch came out 210 ps late), so those nets get
+# a buffer every 30 um. The builder's dummy loads are left out, since with
+# two corners loaded it finds no layout for them (CTS-0118).
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_SL \
-    -sink_clustering_enable -sink_clustering_max_diameter 20 -repair_clock_nets -dont_use_dummy_load
+    -sink_clustering_enable -sink_clustering_max_diameter 20 -distance_between_buffers 30 \
+    -repair_clock_nets -dont_use_dummy_load
 
 # ---------------------------------------------------------------- constraints on the built tree
 

@@ -18,12 +18,19 @@ file mkdir $reports
 file delete $reports/eco_summary.txt
 
 # The kit has one set of extraction rules, so both corners read the
-# parasitics that the route stage extracted.
-foreach corner {SS FF} {
-    read_spef -corner $corner $build_dir/6_2_route.spef
+# parasitics that the route stage extracted. They are read again after the
+# SDC, since the timer keeps each net's reduced model from before a later
+# set_load.
+proc read_parasitics {} {
+    global build_dir
+    foreach corner {SS FF} {
+        read_spef -corner $corner $build_dir/6_2_route.spef
+    }
 }
+read_parasitics
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
+read_parasitics
 report_stage_summary eco_before $reports/eco_summary.txt
 
 # ---------------------------------------------------------------- violations

@@ -28,7 +28,5 @@ proc report_stage_summary {stage file} {
         }
     }
     close $stream
-    report_clock_skew -setup -digits 1 >> $file
-    report_clock_skew -hold -digits 1 >> $file
     report_check_types -max_slew -max_capacitance -max_fanout -violators -format end >> $file
 }

@@ -42,9 +42,15 @@ After global routing the skew read 238 ps at SS, because one branch reached
 at SS (+2.1 ps) and left 86 ps of hold TNS at FF (worst -23.7 ps). Global
 routing had no overflow.
 
+Detailed routing (run droute-c, 8 threads, about 23 GB) ended its first pass
+with 20,979 violations (``[INFO DRT-0199] Number of violations = 20979``).
+Where they lie was not read before the session stopped; the congestion map
+points at the crossbar and the middle SRAM channels.
+
 3. Open
 =======
 
-Detailed routing, the ECO stage, fill, GDS, the views and the first sign-off
-run had not finished when this record was written. The 530.9 ps branch of
+The optimization iterations of detailed routing, the ECO stage, fill, GDS,
+the views and the first sign-off run had not finished when this record was
+written. The 530.9 ps branch of
 the tree needs a look before routing is judged.

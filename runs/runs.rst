@@ -16,6 +16,7 @@ place-1    adcd72c    placement     +16.8       0          -         0          
 cts-a      adcd72c    clock tree    -111.9      -226.6     -58.7     -           -      -            backend-1.rst
 cts-c      (1)        clock tree    +6.2        0          +14.5     -           -      -            backend-1.rst
 groute-c   (1)        global route  +2.1        0          -23.7     0           -      -            backend-1.rst
+droute-c   (1)        detail route  -           -          -         -           20979  -            backend-1.rst
 =========  =========  ============  ==========  =========  ========  ==========  =====  ===========  ===============================
 
 (1) The commit that adds ``flow/cts.tcl`` and ``flow/route.tcl``.

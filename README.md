@@ -50,7 +50,8 @@ Open:
 - The stages after placement are written (`flow/stitch.tcl`, `cts.tcl`, `route.tcl`, `eco.tcl`,
   `finish.tcl`, `views.tcl`, with `make signoff` to run them all and the sign-off). Scan stitching,
   the clock tree and global routing have run (`runs/backend-1.rst`); detailed routing, the ECO,
-  fill, GDS and the views have not finished, and neither `make signoff` nor a full `signoff` run
+  fill, GDS and the views have not finished (the first detailed-routing pass left 20,979
+  violations), and neither `make signoff` nor a full `signoff` run
   has been made. Hold at FF is 23.7 ps short after global routing, and one clock branch arrives
   185 ps after the mean.
 - The design is not signed off.
