@@ -40,3 +40,61 @@ reason = "scan flops and chains are inserted after synthesis"
 workload = "test=throughput"
 from_ns  = "load_start_ns"
 to_ns    = "load_end_ns"
+
+# ---------------------------------------------------------------- structure
+
+[[allow]]
+what   = "unread_input"
+names  = [
+    "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]",
+    "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]",
+    "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]",
+    "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]",
+    "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
+    "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"
+]
+reason = "only CTRL bits 1:0 and ERROR bit 0 take write data; writes to reserved bits are ignored (Interface Specification, section 6.1)"
+
+# ---------------------------------------------------------------- crossings
+
+# The two resets are asynchronous ports, each synchronized in its own
+# domain (Specification, sections 9.2 and 9.6). Shift mode holds both
+# synchronizers on their scan paths, so the entries are for func only.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_clock_ctrl.u_reset_sync.first_stage"]
+modes  = ["func"]
+reason = "core reset: asserted asynchronously, released through a two-stage synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_reg_port.u_reset_sync.first_stage"]
+modes  = ["func"]
+reason = "register-port reset: asserted asynchronously, released through a two-stage synchronizer on reg_clk"
+
+# The register port's four-phase handshake: the request level into the
+# core domain and the acknowledge level back, each through two stages.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_request_sync.d[0]", "u_reg_port.u_acknowledge_sync.d[0]"]
+reason = "request and acknowledge levels of the four-phase register handshake (Specification, section 9.6)"
+
+# The held address, write enable and write data are loaded on reg_clk
+# before the request rises and stay until the acknowledge has returned
+# low; the core uses them only in the cycle that the synchronized request
+# performs the access. The read data is held by the core from the perform
+# cycle until the request falls, and reg_rdata loads it only on the
+# synchronized acknowledge.
+[[crossing]]
+scheme = "qualified"
+from   = ["address", "u_reg_port.write", "u_reg_port.write_data"]
+to     = ["discard", "enable", "read_data", "u_regs.error"]
+reason = "held register-port request, used by the core only when the synchronized request performs the access"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["read_data"]
+to     = ["reg_rdata"]
+reason = "held read data, loaded on reg_clk only when the synchronized acknowledge rises"
