@@ -20,32 +20,41 @@ for tool in iverilog vvp timeout; do
     command -v $tool > /dev/null || fail "$tool is not installed"
 done
 
-FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-stdcell=$FLOW_HOME/platforms/asap7/verilog/stdcell
 work=build/checks/scan_shift/run
 mkdir -p $work
 
 # ---------------------------------------------------------------- chain lengths
 
-# One line per chain, "chain K length N", for chains 0 to 8
+# Each chain is a line "chain K length N", for chains 0 to 8, followed by
+# one line "flop NAME" for each of its flops, from scan_in onwards.
 [ -f "$chain_file" ] || fail "$chain_file is missing"
 declare -A lengths
+declare -A flops
+chain=""
 line_number=0
 while IFS= read -r line || [ -n "$line" ]; do
     line_number=$((line_number + 1))
     [ -z "${line// }" ] && continue
+    if [[ $line =~ ^flop\ [^\ ]+$ ]]; then
+        [ -n "$chain" ] || fail "$chain_file line $line_number lists a flop before any chain"
+        flops[$chain]=$((${flops[$chain]} + 1))
+        continue
+    fi
     if [[ ! $line =~ ^chain\ ([0-9]+)\ length\ ([0-9]+)$ ]]; then
-        fail "$chain_file line $line_number is not 'chain K length N': $line"
+        fail "$chain_file line $line_number is neither 'chain K length N' nor 'flop NAME': $line"
     fi
     chain=${BASH_REMATCH[1]}
     [ "$chain" -le 8 ] || fail "$chain_file line $line_number names chain $chain, beyond 8"
     [ -z "${lengths[$chain]:-}" ] || fail "$chain_file gives chain $chain twice"
     lengths[$chain]=${BASH_REMATCH[2]}
+    flops[$chain]=0
 done < "$chain_file"
 
 plusargs=()
 for chain in 0 1 2 3 4 5 6 7 8; do
     [ -n "${lengths[$chain]:-}" ] || fail "$chain_file has no line for chain $chain"
+    [ "${flops[$chain]}" -eq "${lengths[$chain]}" ] \
+        || fail "$chain_file lists ${flops[$chain]} flops for chain $chain of length ${lengths[$chain]}"
     plusargs+=("+length$chain=${lengths[$chain]}")
 done
 
@@ -54,17 +63,10 @@ done
 [ -f "$netlist" ] || fail "$netlist is missing"
 sources=("$netlist")
 
-# The kit ships RVT models only. LVT and SLVT cells differ in name alone,
-# so their models are the RVT ones renamed.
-for file in "$stdcell"/asap7sc7p5t_*_RVT_*.v "$stdcell"/empty.v; do
-    [ -f "$file" ] || fail "cell models $stdcell/asap7sc7p5t_*_RVT_*.v are missing"
+models=$(scripts/cell_models.sh $work/cells) || fail "the cell models could not be prepared"
+while read -r file; do
     sources+=("$file")
-    for flavour in L SL; do
-        renamed=$work/$(basename "$file" .v)_$flavour.v
-        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$file" > "$renamed"
-        sources+=("$renamed")
-    done
-done
+done <<< "$models"
 sources+=(tb/models/fakeram_256x128.v tb/ofd_scan_tb.v)
 
 for file in "${sources[@]}"; do

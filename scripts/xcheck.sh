@@ -35,6 +35,7 @@ bench=tb/ofd_xcheck_tb.v
 
 if [ -z "$netlist" ]; then
     work=build/checks/xcheck/rtl
+    plusargs=()
     mkdir -p $work
     [ -d "$rtl_dir" ] || fail "$rtl_dir is not a folder"
     python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $work/files.txt \
@@ -47,20 +48,14 @@ if [ -z "$netlist" ]; then
     sources+=("$sequential")
 else
     work=build/checks/xcheck/netlist
+    plusargs=(+stitched)
     mkdir -p $work
     sources=("$netlist")
 
-    # The kit ships RVT models only. LVT and SLVT cells differ in name alone,
-    # so their models are the RVT ones renamed.
-    for file in "$stdcell"/asap7sc7p5t_*_RVT_*.v "$stdcell"/empty.v; do
-        [ -f "$file" ] || fail "cell models $stdcell/asap7sc7p5t_*_RVT_*.v are missing"
+    models=$(scripts/cell_models.sh $work/cells) || fail "the cell models could not be prepared"
+    while read -r file; do
         sources+=("$file")
-        for flavour in L SL; do
-            renamed=$work/$(basename "$file" .v)_$flavour.v
-            sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$file" > "$renamed"
-            sources+=("$renamed")
-        done
-    done
+    done <<< "$models"
 fi
 sources+=("$sram" "$bench")
 
@@ -77,7 +72,7 @@ if ! timeout 900 iverilog -g2005 -s ofd_xcheck_tb -o $work/xcheck.vvp "${sources
 fi
 
 status=0
-timeout 900 vvp -n $work/xcheck.vvp > $work/sim.log 2>&1 || status=$?
+timeout 900 vvp -n $work/xcheck.vvp "${plusargs[@]}" > $work/sim.log 2>&1 || status=$?
 [ $status -eq 124 ] && fail "simulation timed out (log $work/sim.log)"
 [ $status -eq 0 ] || fail "vvp stopped with status $status (log $work/sim.log)"
 

@@ -85,6 +85,15 @@ module ofd_xcheck_tb;
     reg        core_check = 1'b0;
     reg        reg_check  = 1'b0;
     reg [63:0] phase      = "release";
+
+    // In a stitched netlist scan_out is the last flop of each chain, which
+    // holds data and has no reset. It is reported, and not counted.
+    reg        stitched       = 1'b0;
+    integer    scan_unknown   = 0;
+
+    initial begin
+        stitched = $test$plusargs("stitched");
+    end
     realtime   last_check = -1.0;
 
     localparam OUTPUTS = 7;
@@ -122,11 +131,19 @@ module ofd_xcheck_tb;
                 report_unknown(1, "m_axis_tvalid", ^m_axis_tvalid === 1'bx);
                 report_unknown(2, "m_axis_tlast",  ^m_axis_tlast  === 1'bx);
                 report_unknown(3, "m_axis_tuser",  ^m_axis_tuser  === 1'bx);
-                report_unknown(4, "scan_out[7:0]", ^scan_out[7:0] === 1'bx);
+                if (stitched) begin
+                    scan_unknown = scan_unknown + (^scan_out[7:0] === 1'bx);
+                end else begin
+                    report_unknown(4, "scan_out[7:0]", ^scan_out[7:0] === 1'bx);
+                end
             end
             if (reg_check && $realtime != last_check) begin
                 report_unknown(5, "reg_ack",       ^reg_ack       === 1'bx);
-                report_unknown(6, "scan_out[8]",   ^scan_out[8]   === 1'bx);
+                if (stitched) begin
+                    scan_unknown = scan_unknown + (^scan_out[8] === 1'bx);
+                end else begin
+                    report_unknown(6, "scan_out[8]",   ^scan_out[8]   === 1'bx);
+                end
             end
             last_check = $realtime;
         end
@@ -204,6 +221,9 @@ module ofd_xcheck_tb;
         repeat (SETTLE_CYCLES) @(posedge reg_clk);
         @(negedge core_clk);
 
+        if (stitched) begin
+            $display("xcheck: note scan_out unknown in %0d samples, not counted", scan_unknown);
+        end
         if (errors == 0) begin
             $display("xcheck: pass, control outputs known from each reset release to %0.3f ns", $realtime);
         end else begin
