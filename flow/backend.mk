@@ -7,11 +7,11 @@
 # ---------------------------------------------------------------- stage inputs
 
 STITCH_INPUTS = flow/stitch.tcl $(FLOW_COMMON) $(STAMPS)/place.sha
-CTS_INPUTS    = flow/cts.tcl flow/corners.tcl flow/summary.tcl flow/parasitics.tcl \
+CTS_INPUTS    = flow/cts.tcl flow/corners.tcl flow/summary.tcl flow/modes.tcl flow/parasitics.tcl \
                 $(FLOW_COMMON) $(CONSTRAINTS) $(STAMPS)/stitch.sha
-ROUTE_INPUTS  = flow/route.tcl flow/corners.tcl flow/summary.tcl flow/parasitics.tcl \
+ROUTE_INPUTS  = flow/route.tcl flow/corners.tcl flow/summary.tcl flow/modes.tcl flow/parasitics.tcl \
                 $(FLOW_COMMON) $(CONSTRAINTS) $(STAMPS)/cts.sha
-ECO_INPUTS    = flow/eco.tcl flow/corners.tcl flow/summary.tcl flow/parasitics.tcl \
+ECO_INPUTS    = flow/eco.tcl flow/corners.tcl flow/summary.tcl flow/modes.tcl flow/parasitics.tcl \
                 $(FLOW_COMMON) $(CONSTRAINTS) $(STAMPS)/route.sha
 FINISH_INPUTS = flow/finish.tcl flow/layout_picture.py $(FLOW_COMMON) $(STAMPS)/eco.sha
 VIEWS_INPUTS  = flow/views.tcl flow/corners.tcl flow/parasitics.tcl $(FLOW_COMMON) \

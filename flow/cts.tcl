@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] summary.tcl]
+source [file join [file dirname [info script]] modes.tcl]
 
 read_db $build_dir/5_1_stitch.odb
 source [file join [file dirname [info script]] corners.tcl]
@@ -120,9 +121,13 @@ foreach gate [$block getInsts] {
     }
 }
 
-# The scan chains brought new loads and wires since placement's repair.
+# The scan chains and the cloned gates brought new loads and wires since
+# placement's repair. The slew margin covers the difference between these
+# estimates and the extracted wires.
 estimate_parasitics -placement
-repair_design
+open_shift_paths
+repair_design -slew_margin 15
+close_shift_paths
 detailed_placement
 
 # ---------------------------------------------------------------- tree
@@ -335,11 +340,11 @@ report_stage_summary cts_tree $reports/cts_summary.txt
 # take less than half the buffers that BUFx2 alone would.
 set hold_margin 15
 repair_timing -setup -repair_tns 100 -max_passes 10
-unset_case_analysis [get_ports scan_en]
+open_shift_paths
 unset_dont_use [get_lib_cells {HB*_ASAP7*}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 set_dont_use [get_lib_cells {HB*_ASAP7*}]
-set_case_analysis 0 [get_ports scan_en]
+close_shift_paths
 repair_timing -setup -repair_tns 100 -max_passes 5
 detailed_placement
 check_placement -verbose

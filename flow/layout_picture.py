@@ -4,25 +4,36 @@
 
 import pya
 
-# Drawn metal from M2 up and the die outline only. M1 and the cell
-# outlines cover the rows, and labels clutter a picture this small.
-shown = {20, 30, 40, 50, 60, 70, 80, 90, 235}
+# Signal layers M2 to M7 in solid colours, lowest first. M1, the cell
+# outlines and the M8 and M9 straps would cover the picture.
+colors = {
+    20: 0x4A90D9,
+    30: 0x50C878,
+    40: 0xF5A623,
+    50: 0x9B59B6,
+    60: 0xE74C3C,
+    70: 0xF1C40F,
+}
+
+layout = pya.Layout()
+layout.read(gds)
+top = layout.top_cell()
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("cell-box-visible", "false")
 view.set_config("text-visible", "false")
-view.load_layout(gds, True)
-view.load_layer_props(layers)
+index = view.show_layout(layout, False)
+view.clear_layers()
+for number, color in colors.items():
+    properties = pya.LayerPropertiesNode()
+    properties.source = f"{number}/0@{index + 1}"
+    properties.fill_color = color
+    properties.frame_color = color
+    properties.dither_pattern = 0
+    view.insert_layer(view.end_layers(), properties)
+
 view.max_hier()
-
-node = view.begin_layers()
-while not node.at_end():
-    properties = node.current()
-    if properties.source_layer not in shown or properties.source_datatype != 0:
-        properties.visible = False
-        view.set_layer_properties(node, properties)
-    node.next()
-
-view.zoom_fit()
+view.zoom_box(top.dbbox())
 view.save_image(picture, 800, 650)

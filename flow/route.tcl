@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] summary.tcl]
+source [file join [file dirname [info script]] modes.tcl]
 
 # The router's run time follows the thread count, and so can its result,
 # so the count is pinned.
@@ -33,18 +34,20 @@ report_stage_summary groute $reports/route_summary.txt
 
 # ---------------------------------------------------------------- repair on global routes
 
-repair_design
+open_shift_paths
+repair_design -slew_margin 15
+close_shift_paths
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_passes 5
-unset_case_analysis [get_ports scan_en]
+open_shift_paths
 unset_dont_use [get_lib_cells {HB*_ASAP7*}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_dont_use [get_lib_cells {HB*_ASAP7*}]
-set_case_analysis 0 [get_ports scan_en]
+close_shift_paths
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt

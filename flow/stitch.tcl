@@ -53,7 +53,7 @@ proc center {inst} {
 # ---------------------------------------------------------------- scan enables
 
 # Every flop's SE and every clock gate's SE must come from scan_en, so that
-# shift mode clocks every register.
+# shift mode shifts every flop through every gate.
 set flops {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
