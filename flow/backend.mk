@@ -13,7 +13,9 @@ ROUTE_INPUTS  = flow/route.tcl flow/corners.tcl flow/summary.tcl flow/modes.tcl 
                 $(FLOW_COMMON) $(CONSTRAINTS) $(STAMPS)/cts.sha
 ECO_INPUTS    = flow/eco.tcl flow/corners.tcl flow/summary.tcl flow/modes.tcl flow/parasitics.tcl \
                 $(FLOW_COMMON) $(CONSTRAINTS) $(STAMPS)/route.sha
-FINISH_INPUTS = flow/finish.tcl flow/layout_picture.py $(FLOW_COMMON) $(STAMPS)/eco.sha
+ECO_NETS_INPUTS = flow/eco_nets.tcl flow/eco_steps.tcl flow/extract.tcl flow/corners.tcl flow/summary.tcl \
+                flow/modes.tcl flow/parasitics.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(STAMPS)/eco.sha
+FINISH_INPUTS = flow/finish.tcl flow/layout_picture.py $(FLOW_COMMON) $(STAMPS)/eco_nets.sha
 VIEWS_INPUTS  = flow/views.tcl flow/corners.tcl flow/parasitics.tcl $(FLOW_COMMON) \
                 $(CONSTRAINTS) $(STAMPS)/finish.sha
 
@@ -21,6 +23,7 @@ $(STAMPS)/stitch.sha: $(STITCH_INPUTS) FORCE ; $(call stamp)
 $(STAMPS)/cts.sha:    $(CTS_INPUTS) FORCE    ; $(call stamp)
 $(STAMPS)/route.sha:  $(ROUTE_INPUTS) FORCE  ; $(call stamp)
 $(STAMPS)/eco.sha:    $(ECO_INPUTS) FORCE    ; $(call stamp)
+$(STAMPS)/eco_nets.sha: $(ECO_NETS_INPUTS) FORCE ; $(call stamp)
 $(STAMPS)/finish.sha: $(FINISH_INPUTS) FORCE ; $(call stamp)
 $(STAMPS)/views.sha:  $(VIEWS_INPUTS) FORCE  ; $(call stamp)
 
@@ -48,16 +51,22 @@ $(BUILD)/6_2_route.odb: $(STAMPS)/route.sha | $(BUILD)/5_2_cts.odb
 $(BUILD)/6_3_eco.odb: $(STAMPS)/eco.sha | $(BUILD)/6_2_route.odb
 	$(call run,6_3_eco,$(OPENROAD) flow/eco.tcl)
 
-.PHONY: route eco
+# The second round starts from the first round's extracted wires.
+$(BUILD)/6_4_eco_nets.odb: $(STAMPS)/eco_nets.sha | $(BUILD)/6_3_eco.odb
+	$(call run,6_4_extract,STAGE=6_3_eco $(OPENROAD) flow/extract.tcl)
+	$(call run,6_4_eco_nets,ECO_IN=6_3_eco ECO_OUT=6_4_eco_nets $(OPENROAD) flow/eco_nets.tcl)
+
+.PHONY: route eco eco-nets
 route: $(BUILD)/6_2_route.odb
 eco: $(BUILD)/6_3_eco.odb
+eco-nets: $(BUILD)/6_4_eco_nets.odb
 
 # ---------------------------------------------------------------- final layout
 
 FINAL = $(BUILD)/final
 
-$(FINAL)/ofd.gds: $(STAMPS)/finish.sha | $(BUILD)/6_3_eco.odb
-	$(call run,6_4_finish,$(OPENROAD) flow/finish.tcl)
+$(FINAL)/ofd.gds: $(STAMPS)/finish.sha | $(BUILD)/6_4_eco_nets.odb
+	$(call run,6_5_finish,$(OPENROAD) flow/finish.tcl)
 
 .PHONY: finish
 finish: $(FINAL)/ofd.gds

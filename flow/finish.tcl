@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $build_dir/6_3_eco.odb
+read_db $build_dir/6_4_eco_nets.odb
 
 set final_dir $build_dir/final
 file mkdir $final_dir

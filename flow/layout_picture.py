@@ -4,15 +4,12 @@
 
 import pya
 
-# Signal layers M2 to M7 in solid colours, lowest first. M1, the cell
-# outlines and the M8 and M9 straps would cover the picture.
+# M3, M4 and M5 only. M2, M6 and M7 carry power straps and rails across the
+# whole core, which would hide the signal wiring in a picture this small.
 colors = {
-    20: 0x4A90D9,
     30: 0x50C878,
     40: 0xF5A623,
-    50: 0x9B59B6,
-    60: 0xE74C3C,
-    70: 0xF1C40F,
+    50: 0x4A90D9,
 }
 
 layout = pya.Layout()

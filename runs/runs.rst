@@ -6,6 +6,9 @@ Each row is one run of the flow. WNS and TNS are setup at SS with the stage's
 clocks (ideal before the tree), hold is the worst hold slack at FF where the
 stage measures it, overflow is global-route overflow, and area is placed
 standard-cell area without taps. A dash means the stage does not measure it.
+Rows that reached sign-off give the sign-off command's figures, with hold as
+the worst over both modes and all corners, DRC as its DRC count and area as
+its cell area.
 
 =========  =========  ============  ==========  =========  ========  ==========  =====  ===========  ===============================
 Run        Commit     Stage         WNS (ps)    TNS (ps)   Hold      Overflow    DRC    Area (um2)   Record
@@ -17,6 +20,11 @@ cts-a      adcd72c    clock tree    -111.9      -226.6     -58.7     -          
 cts-c      (1)        clock tree    +6.2        0          +14.5     -           -      -            backend-1.rst
 groute-c   (1)        global route  +2.1        0          -23.7     0           -      -            backend-1.rst
 droute-c   (1)        detail route  -           -          -         -           20979  -            backend-1.rst
+pass-1     ef10b56    sign-off      +13.4       0          -12.4     0           0      8,029        backend-2.rst
+pass-2     8722ce7    sign-off      +16.6       0          -1.5      0           0      8,085        backend-3.rst
+pass-3     (2)        sign-off      +20.5       0          +9.3      0           0      8,104        backend-3.rst
 =========  =========  ============  ==========  =========  ========  ==========  =====  ===========  ===============================
 
 (1) The commit that adds ``flow/cts.tcl`` and ``flow/route.tcl``.
+
+(2) The commit that adds ``flow/eco_nets.tcl``.
