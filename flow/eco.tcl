@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] summary.tcl]
 source [file join [file dirname [info script]] modes.tcl]
+source [file join [file dirname [info script]] eco_steps.tcl]
 set_thread_count 8
 
 read_db $build_dir/6_2_route.odb
@@ -19,20 +20,10 @@ set reports $build_dir/reports
 file mkdir $reports
 file delete $reports/eco_summary.txt
 
-# The kit has one set of extraction rules, so both corners read the
-# parasitics that the route stage extracted. They are read again after the
-# SDC, since the timer keeps each net's reduced model from before a later
-# set_load.
-proc read_parasitics {} {
-    global build_dir
-    foreach corner {SS FF} {
-        read_spef -corner $corner $build_dir/6_2_route.spef
-    }
-}
-read_parasitics
+eco_read_parasitics $build_dir/6_2_route.spef
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
-read_parasitics
+eco_read_parasitics $build_dir/6_2_route.spef
 report_stage_summary eco_before $reports/eco_summary.txt
 
 # ---------------------------------------------------------------- violations
@@ -74,23 +65,7 @@ if {$violations == 0} {
 
 # ---------------------------------------------------------------- repair
 
-# Decap and fill went in before detailed routing, and remove_fillers takes
-# them out. Each is put back afterwards where no new or moved cell has
-# taken its place, and the router keeps clear of it as before.
-set spacers {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-        lappend spacers [list [$inst getName] [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
-    }
-}
-remove_fillers
-
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-global_route -start_incremental
+eco_open
 
 # Each slow clock pin gets a buffer of its own beside it.
 set index 0
@@ -111,68 +86,6 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 set_dont_use [get_lib_cells {HB*_ASAP7*}]
 close_shift_paths
 
-# Only new and resized cells move in legalization.
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] ne "FIRM"} {
-            $inst setPlacementStatus LOCKED
-        }
-    } else {
-        lappend changed $inst
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-# The wires of every net on a changed cell are rerouted.
-set nets {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set nets [$net getName] $net
-        }
-    }
-}
-dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-
-set boxes [lmap inst $changed { $inst getBBox }]
-set restored 0
-foreach spacer $spacers {
-    lassign $spacer name master x y orient
-    set x1 [expr {$x + [$master getWidth]}]
-    set y1 [expr {$y + [$master getHeight]}]
-    set free 1
-    foreach box $boxes {
-        if {[$box xMin] < $x1 && [$box xMax] > $x && [$box yMin] < $y1 && [$box yMax] > $y} {
-            set free 0
-            break
-        }
-    }
-    if {$free} {
-        set inst [odb::dbInst_create $block $master $name]
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        incr restored
-    }
-}
-global_connect
-check_placement -verbose
-puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets rerouted, $restored of [llength $spacers] fill cells kept"
-
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-check_antennas -report_file $reports/eco_antennas.txt
+eco_reroute $reports eco
 
 write_db $build_dir/6_3_eco.odb

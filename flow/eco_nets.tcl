@@ -23,16 +23,10 @@ set reports $build_dir/reports
 file mkdir $reports
 file delete $reports/${eco_out}_summary.txt
 
-proc read_parasitics {} {
-    global build_dir eco_in
-    foreach corner {SS FF} {
-        read_spef -corner $corner $build_dir/$eco_in.spef
-    }
-}
-read_parasitics
+eco_read_parasitics $build_dir/$eco_in.spef
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
-read_parasitics
+eco_read_parasitics $build_dir/$eco_in.spef
 report_stage_summary ${eco_out}_before $reports/${eco_out}_summary.txt
 
 # ---------------------------------------------------------------- slow nets

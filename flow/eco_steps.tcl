@@ -2,6 +2,15 @@
 # eco_steps.tcl: opening and rerouting of an ECO round
 # ------------------------------------------------------------------
 
+# The kit has one set of extraction rules, so both corners read the same
+# parasitics. They are read again after the SDC, since the timer keeps each
+# net's reduced model from before a later set_load.
+proc eco_read_parasitics {spef} {
+    foreach corner {SS FF} {
+        read_spef -corner $corner $spef
+    }
+}
+
 # Decap and fill went in before detailed routing, and remove_fillers takes
 # them out. Each is put back afterwards where no new or moved cell has
 # taken its place, and the router keeps clear of it as before.
