@@ -10,9 +10,9 @@ instances, one for each planning path. The instances share no logic or state.
 Each has its own streams, register port, clocks and resets, although the clock
 and reset nets may be shared between them. Both are copies of the same views.
 
-The core is planned at about 206.5 um x 165.2 um (Specification, section 14).
-The outline is fixed at RTL freeze, and the LEF of the build gives the final
-size. Under uniform flow a frame is planned to take about 17,000 core_clk cycles
+The die is 214.974 um x 172.800 um, with a core of 210.654 um x 168.480 um,
+fixed at RTL freeze (Specification, section 14.1). The LEF of the build gives
+the pins and obstructions. Under uniform flow a frame is planned to take about 17,000 core_clk cycles
 (17 us) at LANES = 8.
 
 2. Clocks

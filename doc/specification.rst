@@ -651,7 +651,16 @@ Free area for standard cells                   22,872 um2
 
 The first placement (run place-1, commit adcd72c) sized the core from the
 measured cell area at 210.65 um x 168.48 um, with a starting utilization of
-51.82%.
+51.82%. This outline is fixed at RTL freeze, as listed below.
+
+=============================================  ====================
+Quantity                                       Frozen
+=============================================  ====================
+Die                                            214.974 um x 172.800 um
+Core                                           210.654 um x 168.480 um
+Core margin                                    2.16 um on each side
+Starting utilization                           51.82%
+=============================================  ====================
 
 14.2 Macros
 -----------
@@ -755,6 +764,10 @@ Cells are counted over placed standard cells other than fill, tap and decap.
 Synthesis therefore maps to RVT and LVT first, timing repair brings in SLVT only
 on the paths that need it, and cells with slack are swapped to RVT after routing.
 
+The routed layout already meets the mix without a swap (86.0% RVT, 12.2% LVT
+and 1.8% SLVT of 52,929 cells in run pass-3), because synthesis maps to RVT
+first and repair added few SLVT cells. No Vt swap stage is therefore run.
+
 17. Verification
 ================
 
@@ -828,8 +841,8 @@ Check                                Pass condition
 Scan shift simulation                A pattern shifted through each of the nine chains on the stitched
                                      netlist in mode shift arrives intact at its scan_out
 Four-state simulation (Icarus)       No control output is unknown after reset
-Clock-pin slew                       Slew at every pin of the clock tree, at each corner and mode, within
-                                     the constraints' clock-path limit
+Clock-pin slew                       Not run, because the constraints set no clock-path slew limit. The
+                                     sign-off command holds every register clock pin to 60 ps
 Utilization                          52% at the floorplan stage
 Vt mix                               SLVT at most 28% and RVT at least 35% of placed standard cells
 Idle power ratio                     Idle standard-cell power at most 15% of the throughput run's, from
@@ -858,9 +871,22 @@ Placement              Global and detailed placement, timing repair
 Scan stitching         Nine chains by placement order
 Clock tree             Tree below the root gate, constraints read again, timing repair
 Routing                Global and detailed routing, antenna repair
-ECO and Vt recovery    Swap of cells with slack to RVT
+ECO                    Two rounds on the routed layout, each from extracted parasitics. The first
+                       buffers slow register clock pins and repairs slew, setup and hold; the
+                       second splits the nets whose extracted slew still exceeds 280 ps and
+                       repairs hold with a 10 ps margin
 Fill and views         Fill, GDS, LEF, Liberty at SS and FF, netlist, SPEF
 =====================  ===================================================================================
+
+18.1 RTL freeze
+---------------
+
+The RTL is frozen at the content of ``rtl/`` in commit f0ba6f6, with the
+outline of section 14.1. A later RTL change needs a reason from a report, a
+review finding or a failing test, and that reason is given with the change.
+
+18.2 Sign-off and CI
+--------------------
 
 The sign-off configuration is ``signoff/ofd.toml``, which includes the locked
 limits in ``signoff/ofd.limits.toml``. CI runs the lock, design and bench checks
