@@ -53,7 +53,7 @@ record                  no ``runs/signoff.csv`` at this commit
 ======================  ========================================================
 
 The second ECO round of commit 6bc8232 mends the first two (pass-3, SIGNOFF
-PASS), and ``runs/signoff.csv`` now exists. No row stands in
+PASS, and the continuation below), and ``runs/signoff.csv`` now exists. No row stands in
 ``signoff/pending``, since nothing fails at the current commit.
 
 The project's own checks passed on this layout: the scan shift through all
@@ -68,7 +68,18 @@ from the sign-off verdict.
 After the run ended, the same build was taken to commit 6bc8232 with
 ``make backend``, ``signoff run signoff/ofd.toml`` and ``make own-checks``.
 Make kept every stage up to the first ECO round, whose inputs had not
-changed, and ran the extraction, the second ECO round, fill and the views.
-``runs/signoff.csv`` of pass-3 was copied into the checkout, untracked, so
-that the record check compares the two. This continuation had not finished
-when this record was written.
+changed, and ran the extraction, the second ECO round (33 minutes), fill and
+the views. ``runs/signoff.csv`` of pass-3 was copied into the checkout,
+untracked, so that the record check compares the two.
+
+The sign-off run gave SIGNOFF PASS with 29 checks passed, the record check
+among them (23 of 23 figures within 2%). Every figure it prints equals
+pass-3's: setup +20.52 ps at SS, hold +9.25 ps at FF, cell area 8,104.1 um2,
+wire length 541,380 um and power 77.315 mW. The own checks passed: the scan
+shift through all nine chains, both four-state checks, the Vt mix (86.0%
+RVT, 12.2% LVT, 1.8% SLVT of 52,929 cells) and the idle power ratio
+(0.304 mW against 29.863 mW, 1.02%).
+
+This is not one ``make signoff`` run, since the checkout changed commit
+between the two parts, and commit 19a7bda, which moved the shared ECO steps
+into ``flow/eco_steps.tcl``, came after it.

@@ -24,6 +24,7 @@ pass-1     ef10b56    sign-off      +13.4       0          -12.4     0          
 pass-2     8722ce7    sign-off      +16.6       0          -1.5      0           0      8,085        backend-3.rst
 pass-3     (2)        sign-off      +20.5       0          +9.3      0           0      8,104        backend-3.rst
 release-1  8722ce7    sign-off      +16.6       0          -1.5      0           0      8,085        release-1.rst
+release-1  6bc8232    sign-off      +20.5       0          +9.3      0           0      8,104        release-1.rst
 =========  =========  ============  ==========  =========  ========  ==========  =====  ===========  ===============================
 
 (1) The commit that adds ``flow/cts.tcl`` and ``flow/route.tcl``.

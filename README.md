@@ -14,10 +14,11 @@ SRAMs stand in four mirrored pairs along the south edge, with the bank registers
 between each pair. Ingress enters on the west edge, egress leaves on the east edge, and the register
 port and clocks are on the north edge.
 
-**The design is not signed off yet.** The sign-off run on pass-3 gave SIGNOFF PASS, but pass-3
-was built stage by stage. The one `make signoff` run from a clean checkout so far (release-1) was
-made at commit 8722ce7, before the second ECO round, and did not pass. Sign-off needs a clean
-`make signoff` run at the current commit to pass.
+**The design is not declared signed off yet.** The sign-off run on pass-3 gave SIGNOFF PASS, and
+so did the continuation of the clean release-1 build at commit 6bc8232, with the same figures. The
+one `make signoff` run from a clean checkout so far (release-1) was made at commit 8722ce7, before
+the second ECO round, and did not pass. Sign-off needs one clean `make signoff` run at the current
+commit to pass.
 
 ## Targets and results
 
@@ -71,7 +72,9 @@ Open:
   in a fresh clone of commit 8722ce7 with an empty build. It reached GDS and the full sign-off and
   gave SIGNOFF FAIL on 15 pins over the slew limit, three FF hold endpoints at -1.5 ps and the
   missing record, with exactly the figures of pass-2, so the flow repeats at its pinned thread
-  counts. The second ECO round, added after it, mends those misses in pass-3.
+  counts. The second ECO round, added after it, mends those misses in pass-3. The same build, taken
+  on to commit 6bc8232 with `make backend`, gave SIGNOFF PASS with pass-3's figures and passed the
+  own checks, but that is not one `make signoff` run.
 - Timing margins are small and partly estimates: setup +20.5 ps at SS and hold +9.3 ps at FF in
   pass-3, and every path through an SRAM rests on its typical-only view.
 - Mutant survivors that no test at the ports can catch. In pass-3: `u_ingress.slot1_tag[14]` stuck
