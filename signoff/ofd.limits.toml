@@ -96,3 +96,10 @@ max    = 1.01
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 18
+
+# Outline fixed at RTL freeze: die 214.974 x 172.800 um, the core at 1.25:1
+# and 52% starting utilization with a 2.16 um margin
+[[goal]]
+figure = "die_area_um2"
+min    = 37147
+max    = 37148
