@@ -36,7 +36,7 @@
       "+test=latency",
       "+test=divergent +seed=1",
       "+test=extreme +seed=2",
-      "+test=backpressure +seed=3",
+      "+test=backpressure +seed=12",
       "+test=framing",
       "+test=registers",
       "+test=reset_core +seed=4",

@@ -121,7 +121,9 @@ are named by their plusargs.
        mixed address.
      - The held address, write-enable and write-data registers have no reset and
        are loaded only when a new request is raised.
-     - ``+test=reset_reg +seed=5``
+     - ``+test=reset_reg +seed=5`` (the original write performed).
+       ``+test=reset_both +seed=6`` (both outcomes, no write and the original
+       write, for every core reset length)
    * - DR-10
      - Medium
      - The outcome of a write of 1 to ERROR bit 0 in the core cycle of a new

@@ -264,8 +264,9 @@ when::
     0 <= x0[j] - 4*floor(x0[i]/4) <= 6
     0 <= y0[j] - 4*floor(y0[i]/4) <= 6
 
-The two differences are lane j's window offsets dx and dy in that patch. A lane
-always fits its own patch, so every issue retires at least one lane.
+The two differences are lane j's window offsets dx and dy in that patch. The
+rule is applied to x0 and y0 after the clamp of stage C1. A lane always fits its
+own patch, so every issue retires at least one lane.
 
 Stage C2 computes the whole LANES x LANES fit matrix in advance. The one-cycle
 loop in stage S, which cannot be pipelined, is then only a priority pick of the
@@ -309,6 +310,17 @@ each bank of the store exactly once. Blocks outside 0 to 31 are replaced by zero
 in stage P. The two blocks of a grid beat differ in bx[0], so pass G writes one
 word into each of two banks for every beat, at one beat per cycle. The collector
 writes one block every two beats.
+
+A bank is enabled only for a patch read or a block write. Every issue of the
+scheduler reads the four banks of the step's source store at one edge, one word
+from each. The only writes are the grid writes of pass G (two banks for each
+grid beat) and the collector's block writes (one bank for each block), so every
+pass writes exactly 1,024 words. Step n therefore reads its source store exactly
+4 x N times, where N is the number of patches that the pick loop of section 6
+issues over the step's lane groups. No bank is read in pass G, while every
+accepted beat has had its patches, or after edge e3 of a core reset (section
+9.2) until the reset ends. Under uniform flow N is 2,048 at LANES = 8 (8,192
+reads a step) and 4,096 at LANES = 4.
 
 The macro returns the old word on a read in the cycle of a write, and a write
 replaces the whole word. The kit's behavioural model of the macro ORs each write
@@ -792,8 +804,10 @@ Run                                 Content
                                     per lane.
 ``+test=extreme +seed=2``           Flow at the ends of its range, windows partly and wholly outside
                                     the grid, weights of 0 and 63, q of 0 and 255.
-``+test=backpressure +seed=3``      Random gaps in s_axis_tvalid and random m_axis_tready. Order,
-                                    tuser and tlast, with no beat lost or repeated.
+``+test=backpressure +seed=12``     Random gaps in s_axis_tvalid and random m_axis_tready. Order,
+                                    tuser and tlast, with no beat lost or repeated. Seed 3 runs as a
+                                    further bench run of the sign-off configuration, since the
+                                    sign-off bench takes at most twelve runs.
 ``+test=framing``                   tlast early, late, missing and extra in each pass, and a clearing
                                     write to ERROR in the cycle of a new framing error.
 ``+test=registers``                 Every register and field with its reset value, unmapped and
@@ -807,7 +821,9 @@ Run                                 Content
                                     the handshake, with the original access or none performed and an
                                     access in the first cycle after it ends.
 ``+test=reset_both +seed=6``        Both resets together at their minimum lengths, from random traffic
-                                    states and in each cycle of a crossing transfer.
+                                    states and in each cycle of a crossing transfer. For each core
+                                    reset length, a write swept over the reset's start must go
+                                    exactly once from no write to written.
 ``+test=idle``                      Frames separated by idle time, each started from a stopped clock,
                                     with exactly 2,048 beats per step and none after the last tlast.
 ``+test=stale``                     Core reset in mid-frame with the source holding its beat, then
@@ -849,6 +865,11 @@ Idle power ratio                     Idle standard-cell power at most 15% of the
                                      routed parasitics and testbench activity
 Lane count                           ``make check-lanes``, in which an elaboration with LANES = 6 must fail
 ===================================  ========================================================================
+
+Every run also checks the SRAM enables at the model's ports against the rule of
+section 7: zero or four banks read at one edge, no read in pass G, during a core
+reset or with no patch owed, and exactly four reads for each issued patch in
+every step up to the first DISCARD.
 
 Results are recorded in runs/ as the runs are made. The design review and the
 test or run that covers each finding are in the Design Review.

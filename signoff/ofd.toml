@@ -98,3 +98,12 @@ scheme = "qualified"
 from   = ["read_data"]
 to     = ["reg_rdata"]
 reason = "held read data, loaded on reg_clk only when the synchronized acknowledge rises"
+
+# ---------------------------------------------------------------- further bench runs
+
+# The sign-off bench takes at most twelve runs. The backpressure run with
+# seed 3, listed before seed 12 replaced it, still runs here.
+[[extra_bench]]
+top      = "ofd_tb"
+files    = ["tb/models/fakeram_256x128.v", "tb/ofd_tb.sv"]
+plusargs = ["+test=backpressure +seed=3"]

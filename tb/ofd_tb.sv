@@ -246,6 +246,7 @@ module ofd_tb;
     // sink
     int          sink_percent = 100;
     bit          sink_block = 1'b0;
+    bit          pressure_block = 1'b0;
     int          sink_stop_total = -1;
 
     // expected egress
@@ -318,7 +319,7 @@ module ofd_tb;
     // ==============================================================
 
     always @(negedge core_clk) begin
-        if (sink_block || out_total == sink_stop_total) begin
+        if (sink_block || pressure_block || out_total == sink_stop_total) begin
             m_axis_tready = 1'b0;
         end else if (sink_percent >= 100) begin
             m_axis_tready = 1'b1;
@@ -378,8 +379,12 @@ module ofd_tb;
             if (!discarding) begin
                 if (source_position == 0) begin
                     expected_frames.push_back(source_frame);
+                    ingress_frame = frames_in++;
                 end
                 in_cycle[source_position] = cycle;
+                if (source_position >= GRID_BEATS) begin
+                    owe_patches(s_axis_tdata, source_position - GRID_BEATS);
+                end
             end
             source_position++;
         end
@@ -444,6 +449,158 @@ module ofd_tb;
         track_core_reset();
         monitor_ingress();
         monitor_egress();
+    end
+
+    // ==============================================================
+    // SRAM bank activity
+    // ==============================================================
+
+    // A bank is enabled only for a patch read or a block write. A patch
+    // reads the four banks of the step's source store at one edge, so a step
+    // reads exactly four times the patches that the pick loop issues for its
+    // groups, and no bank is read in pass G, during a core reset or when
+    // every accepted beat has had its patches.
+
+    localparam int PASS_WRITES = 1024;
+
+    int reads_seen = 0;
+    int writes_seen = 0;
+    int patches_owed = 0;
+    int patches_read = 0;
+    int frames_in = 0;
+    int ingress_frame = 0;
+    int step_patches [int];
+
+    // Pass accounting by bank writes, exact until a DISCARD
+    bit sram_exact = 1'b1;
+    int sram_frame = 0;
+    int sram_pass = 0;
+    int pass_reads = 0;
+    int pass_writes = 0;
+    int steps_checked = 0;
+
+    function automatic int clamp_origin(int origin);
+        return origin < -2 ? -2 : origin > 128 ? 128 : origin;
+    endfunction
+
+    // Patches of one step beat, by the fit rule and the lowest-pending-lane pick
+    function automatic int beat_patches(logic [255:0] data, int beat);
+        int         x0 [8];
+        int         y0 [8];
+        int         block = beat >> 1;
+        int         count = 0;
+        int         pick;
+        int         anchor_x;
+        int         anchor_y;
+        logic [7:0] pending;
+
+        for (int i = 0; i < 8; i++) begin
+            x0[i] = clamp_origin(4 * (block & 31) + i % 4 + (int'($signed(data[32*i +: 12])) >>> 6));
+            y0[i] = clamp_origin(4 * (block >> 5) + 2 * (beat & 1) + i / 4 + (int'($signed(data[32*i+12 +: 12])) >>> 6));
+        end
+
+        for (int first = 0; first < 8; first += lanes) begin
+            pending = 8'((1 << lanes) - 1) << first;
+            while (pending != 0) begin
+                pick = first;
+                while (!pending[pick]) begin
+                    pick++;
+                end
+                anchor_x = 4 * (x0[pick] >>> 2);
+                anchor_y = 4 * (y0[pick] >>> 2);
+                for (int j = first; j < first + lanes; j++) begin
+                    if (x0[j] - anchor_x inside {[0:6]} && y0[j] - anchor_y inside {[0:6]}) begin
+                        pending[j] = 1'b0;
+                    end
+                end
+                count++;
+            end
+        end
+        return count;
+    endfunction
+
+    function automatic void owe_patches(logic [255:0] data, int position);
+        int count = lanes == 4 || lanes == 8 ? beat_patches(data, position % STEP_BEATS) : 0;
+        patches_owed += count;
+        step_patches[8 * ingress_frame + position / STEP_BEATS] += count;
+    endfunction
+
+    function automatic void check_pass(int reads, int writes);
+        int expected;
+        if (sram_pass == 0 && reads != 0) begin
+            fail("SRAM read in pass G");
+        end
+        pass_reads  += reads;
+        pass_writes += writes;
+        if (pass_writes < PASS_WRITES) begin
+            return;
+        end
+        if (sram_pass > 0) begin
+            expected = 4 * (step_patches.exists(8 * sram_frame + sram_pass - 1)
+                ? step_patches[8 * sram_frame + sram_pass - 1] : 0);
+            if (pass_reads != expected) begin
+                fail($sformatf("S%0d of frame %0d: %0d bank reads, expected %0d (four per issued patch)",
+                    sram_pass - 1, sram_frame, pass_reads, expected));
+            end
+            steps_checked++;
+        end
+        if (pass_writes > PASS_WRITES) begin
+            fail($sformatf("pass %0d ended with %0d bank writes", sram_pass, pass_writes));
+        end
+        pass_reads  = 0;
+        pass_writes = 0;
+        sram_pass++;
+        if (sram_pass == 9) begin
+            sram_pass = 0;
+            sram_frame++;
+        end
+    endfunction
+
+    // Counts settle at the gated edge, so they are taken half a cycle later.
+    always @(negedge core_clk) begin
+        int reads;
+        int writes;
+        reads       = fakeram_activity::reads - reads_seen;
+        writes      = fakeram_activity::writes - writes_seen;
+        reads_seen  = fakeram_activity::reads;
+        writes_seen = fakeram_activity::writes;
+
+        if (checks_on) begin
+            if (reads != 0 && reads != 4) begin
+                fail($sformatf("%0d banks read at one edge, where a patch reads four", reads));
+            end
+            if (reads != 0 && core_fall_edges > 3) begin
+                fail("SRAM read during a core reset");
+            end
+            patches_read += (reads + 3) / 4;
+            if (discarding) begin
+                sram_exact = 1'b0;
+            end
+
+            // Work issued before a core reset is seen still reads up to e3.
+            if (core_fall_edges == 0) begin
+                if (patches_read > patches_owed) begin
+                    fail($sformatf("SRAM read with no patch owed: %0d patches read, %0d owed by the accepted beats",
+                        patches_read, patches_owed));
+                    patches_owed = patches_read;
+                end
+                if (sram_exact) begin
+                    check_pass(reads, writes);
+                end
+            end
+        end
+
+        // A core reset abandons the frame and empties the pipeline.
+        if (core_fall_edges >= 3) begin
+            patches_owed = patches_read;
+            frames_in    = 0;
+            step_patches.delete();
+            sram_exact   = !discarding;
+            sram_frame   = 0;
+            sram_pass    = 0;
+            pass_reads   = 0;
+            pass_writes  = 0;
+        end
     end
 
     // ==============================================================
@@ -984,7 +1141,9 @@ module ofd_tb;
 
     bit pressure_on = 1'b0;
 
-    // Phases of random acceptance, full acceptance and stalls
+    // Phases of random acceptance, full acceptance and stalls. The stalls
+    // use their own flag, so that the end of one never lifts a stall that
+    // the test holds for a check.
     task automatic pressure();
         while (pressure_on) begin
             case (below(5))
@@ -993,9 +1152,9 @@ module ofd_tb;
                 2: sink_percent = 15;
                 3: sink_percent = 90;
                 default: begin
-                    sink_block = 1'b1;
+                    pressure_block = 1'b1;
                     wait_core(between(20, 200));
-                    sink_block = 1'b0;
+                    pressure_block = 1'b0;
                 end
             endcase
             source_gap = below(4) == 0 ? 40 : below(20);
@@ -1614,6 +1773,7 @@ module ofd_tb;
         bit          done;
         int          start;
         int          outcome [$];
+        int          written [$];
 
         load_frame(RANDOM);
         load_frame(UNIFORM);
@@ -1678,6 +1838,7 @@ module ofd_tb;
         source_stop();
         wait_drained();
         for (int length = 20; length < 24; length++) begin
+            written.delete();
             for (int d = 0; d < 10; d++) begin
                 ctrl_known = 1'b0;
                 fork
@@ -1695,6 +1856,7 @@ module ofd_tb;
                 wait_core(8);
                 reg_read(CTRL, value);
                 outcome.push_back(int'(value));
+                written.push_back(int'(value));
                 if (value != 0 && value != ENABLE) begin
                     fail($sformatf("CTRL %h after a write that met both resets (length %0d, offset %0d)",
                         value, length, d));
@@ -1704,6 +1866,13 @@ module ofd_tb;
                 end
                 expect_reg(ERROR, 0);
                 reg_write(CTRL, 0);
+            end
+
+            // An early register-port reset withdraws the request while the
+            // core is still in reset, so the sweep must show no write first.
+            if (!falls_once(written, 0)) begin
+                fail($sformatf("core reset of %0d cycles: the write's outcome does not go once from none to performed",
+                    length));
             end
         end
         $display("CTRL after a write that waited through a core reset and met a register-port reset: %s",
@@ -1953,6 +2122,7 @@ module ofd_tb;
             "stale":        test_stale();
             default:        give_up({"unknown test ", test_name});
         endcase
+        $display("bank reads: %0d patches read, %0d steps counted exactly", patches_read, steps_checked);
         finish_run();
     end
 

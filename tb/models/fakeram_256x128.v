@@ -2,6 +2,16 @@
 // fakeram_256x128.v: simulation model of the 256x128 SRAM
 // ------------------------------------------------------------------
 
+// Bank enables counted at the ports, for the testbench's checks. Packages
+// are SystemVerilog, and the four-state and scan shift simulations read this
+// file as Verilog-2005.
+`ifdef SYSTEMVERILOG
+package fakeram_activity;
+    int reads  = 0;
+    int writes = 0;
+endpackage
+`endif
+
 module fakeram_256x128 (
     rd_out,
     addr_in,
@@ -32,5 +42,17 @@ module fakeram_256x128 (
             rd_out <= {128{1'bx}};
         end
     end
+
+`ifdef SYSTEMVERILOG
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                fakeram_activity::writes = fakeram_activity::writes + 1;
+            end else begin
+                fakeram_activity::reads = fakeram_activity::reads + 1;
+            end
+        end
+    end
+`endif
 
 endmodule
