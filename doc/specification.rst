@@ -569,6 +569,11 @@ registers in the same way.
 
 Idle means that core_clk runs and no step is in progress. Idle standard-cell power
 must stay at or below 15% of the standard-cell power in the throughput run.
+Both figures are taken at the typical corner, at which the SRAM's power is given,
+with the routed parasitics. The kit's extraction rules have one corner, so the
+SPEF that the views write for SS equals the one that the sign-off command
+extracts for TT (the files compare equal in run pass-3), and reading it with the
+typical Liberty views leaves the ratio unchanged.
 
 12. Test
 ========
@@ -758,9 +763,34 @@ Every port, shift  5 ns               5 ns                0      BUFx2 RVT   4 f
 Clocks                                                           BUFx4 RVT
 =================  =================  ==================  =====  ==========  ======
 
-Every input is registered in the first stage, and every output comes from a
-register. s_axis_tready, m_axis_tvalid and reg_ack are the AND of their register
-with the inverted synchronized reset, which is itself a register. The root gate's
+Every output comes from a register. s_axis_tready, m_axis_tvalid and reg_ack
+are the AND of their register with the inverted synchronized reset, which is
+itself a register. The data, address, framing and test inputs are registered in
+the first stage, behind the input buffer and the hold multiplexer only. The three
+handshake inputs are not, because each one decides which registers load in the
+cycle of a transfer. The logic that each drives before its first registers is
+listed below, with the figures of run pass-3 at SS (cell stages counted from the
+port, input buffer included).
+
+=================  ==================================================  =========  ======  ===========
+Input              Logic before the first registers                    Registers  Stages  Worst setup
+=================  ==================================================  =========  ======  ===========
+s_axis_tvalid      Wake register directly. Handshake term (AND with    21         9       +62.6 ps
+                   the ready register) into the beat count, the write
+                   slot, the ready register, the framing error and
+                   the status counters
+m_axis_tready      Output-free and handshake terms: load enables of    105        11      +27.7 ps
+                   the output register, the FIFO read select and
+                   write pointer, the held count and the credit
+                   counter
+reg_req            Start and finish terms: load enable of the held     11         4       +1,700 ps
+                   access (write, address, write data) and the
+                   request and answered registers
+=================  ==================================================  =========  ======  ===========
+
+These paths are timed from the port budgets above like any other input path,
+so the sign-off setup and hold checks hold them. A neighbour that drives a
+handshake input later than its budget takes the slack of these paths first. The root gate's
 enable comes from registers only. The port registers hold by multiplexer, so
 their clock pins sit at the mean arrival, and the sign-off port-skew check holds
 them there. The wake register and the path from it to the root gate's enable are

@@ -41,6 +41,8 @@ read_verilog $::env(NETLIST)
 link_design ofd
 read_sdc constraints/func.sdc
 
+# The kit's extraction rules hold a single corner, so the SPEF that the
+# views write for SS carries the same wires as a typical one would.
 set parasitics 0
 if {$::env(SPEF) ne "" && [file exists $::env(SPEF)]} {
     read_spef $::env(SPEF)
