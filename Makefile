@@ -175,3 +175,16 @@ xcheck:
 	scripts/xcheck.sh
 
 ci: bench check-lanes xcheck early
+
+# ---------------------------------------------------------------- abstract check and unit picture
+
+# Both read a finished build and never start one, so a missing input fails.
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: check-abstract floorplan-picture
+check-abstract:
+	scripts/check_abstract.sh $(BUILD)/views $(BUILD)/final $(BUILD)/2_floorplan.odb
+
+floorplan-picture:
+	@test -f $(BUILD)/final/ofd.odb || { echo "floorplan-picture: $(BUILD)/final/ofd.odb is missing" >&2; exit 1; }
+	$(PYTHON) flow/unit_picture.py $(BUILD)/final/ofd.odb doc/floorplan.png

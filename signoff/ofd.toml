@@ -99,6 +99,18 @@ from   = ["read_data"]
 to     = ["reg_rdata"]
 reason = "held read data, loaded on reg_clk only when the synchronized acknowledge rises"
 
+# ---------------------------------------------------------------- hand-off views
+
+# The abstracts that chip integration reads are committed in views/ and must
+# equal the ones that the build has just made.
+[[rebuilt]]
+committed = "views/ofd.lef"
+built     = "build/ofd/views/ofd.lef"
+
+[[rebuilt]]
+committed = "views/ofd_*.lib"
+built     = "build/ofd/views/ofd_*.lib"
+
 # ---------------------------------------------------------------- further bench runs
 
 # The sign-off bench takes at most twelve runs. The backpressure run with
