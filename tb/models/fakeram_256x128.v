@@ -6,10 +6,13 @@
 // are SystemVerilog, and the four-state and scan shift simulations read this
 // file as Verilog-2005.
 `ifdef SYSTEMVERILOG
+// Kept out of activity traces, whose readers take one top instance only.
+// verilator tracing_off
 package fakeram_activity;
     int reads  = 0;
     int writes = 0;
 endpackage
+// verilator tracing_on
 `endif
 
 module fakeram_256x128 (
