@@ -74,12 +74,13 @@ proc path_class {start end} {
 
 # ---------------------------------------------------------------- paths
 
-# Every endpoint's worst path, in slack order, then the first COUNT of them.
+# Every endpoint's worst path, in slack order. PER_CLASS=1 keeps the first
+# COUNT of each class, otherwise the first COUNT of all.
+set per_class [expr {[info exists ::env(PER_CLASS)] && $::env(PER_CLASS)}]
 set ends [find_timing_paths -path_delay $check -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
 if {[llength $ends] == 0} {
     fail "no $check paths found"
 }
-set ends [lrange $ends 0 [expr {$count - 1}]]
 
 set arrival [expr {$check eq "max" ? "arrival_max_rise" : "arrival_min_rise"}]
 set capture [expr {$check eq "max" ? "arrival_min_rise" : "arrival_max_rise"}]
@@ -87,9 +88,15 @@ set capture [expr {$check eq "max" ? "arrival_min_rise" : "arrival_max_rise"}]
 # Path objects do not survive a later query of pin arrivals, so each path
 # is read out first.
 set paths {}
+set kept {}
 foreach end $ends {
     set start_pin [get_property $end startpoint]
     set end_pin   [get_property $end endpoint]
+    set class     [expr {$per_class ? [path_class $start_pin $end_pin] : "all"}]
+    if {[dict exists $kept $class] && [dict get $kept $class] >= $count} {
+        continue
+    }
+    dict incr kept $class
     set points {}
     foreach point [get_property $end points] {
         set pin [get_property $point pin]
@@ -98,7 +105,7 @@ foreach end $ends {
     lappend paths [list [get_property $end slack] $start_pin $end_pin [get_property $end endpoint_clock_pin] $points]
 }
 
-puts "worst-paths: corner $::env(CORNER), [expr {$check eq "max" ? "setup" : "hold"}], $count worst endpoints, times in ps"
+puts "worst-paths: corner $::env(CORNER), [expr {$check eq "max" ? "setup" : "hold"}], $count worst endpoints[expr {$per_class ? " of each class" : ""}], times in ps"
 set rank 0
 foreach path $paths {
     lassign $path slack start_pin end_pin capture_clock points
