@@ -25,8 +25,16 @@ pass-2     8722ce7    sign-off      +16.6       0          -1.5      0          
 pass-3     (2)        sign-off      +20.5       0          +9.3      0           0      8,104        backend-3.rst
 release-1  8722ce7    sign-off      +16.6       0          -1.5      0           0      8,085        release-1.rst
 release-1  6bc8232    sign-off      +20.5       0          +9.3      0           0      8,104        release-1.rst
+release-2  c7a931a    sign-off      +20.5       0          +9.3      0           0      8,104        release-2.rst
+cts-ch-a   (3)        clock tree    -           -          -         -           -      -            cts-channels.rst
+cts-ch-b   704d596    clock tree    +8.0        0          +14.1     -           -      -            cts-channels.rst
+cts-ch-b   704d596    global route  +3.8        0          +9.9      0           -      -            cts-channels.rst
 =========  =========  ============  ==========  =========  ========  ==========  =====  ===========  ===============================
 
 (1) The commit that adds ``flow/cts.tcl`` and ``flow/route.tcl``.
 
 (2) The commit that adds ``flow/eco_nets.tcl``.
+
+(3) A first variant of the channel branches, dropped after the clock tree
+stage (mean insertion 404.4 ps and skew 99.3 ps at SS) and not committed.
+Commit 704d596 is on the branch ``cts-channels``.
