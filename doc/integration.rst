@@ -9,13 +9,71 @@ Sangeang-OFD Integration Notes
 instances, one for each planning path. The instances share no logic or state.
 Each has its own streams, register port, clocks and resets, although the clock
 and reset nets may be shared between them. Both are copies of the same views.
+Under uniform flow a frame takes about 17,000 core_clk cycles (17 us) at
+LANES = 8.
 
-The die is 214.974 um x 172.800 um, with a core of 210.654 um x 168.480 um,
-fixed at RTL freeze (Specification, section 14.1). The LEF of the build gives
-the pins and obstructions. Under uniform flow a frame is planned to take about 17,000 core_clk cycles
-(17 us) at LANES = 8.
+The outline was fixed at RTL freeze (Specification, section 14.1) and is listed
+below. The figures in these notes come from run release-2, the clean
+``make signoff`` of commit c7a931a (Run Record: Clean make signoff at the Head
+Commit), unless a row names another run. Figures that rest on the SRAM's typical-only view are marked as estimates.
 
-2. Clocks
+=====================  ==============================
+Item                   Value
+=====================  ==============================
+Die                    214.974 um x 172.800 um
+Core                   210.654 um x 168.480 um
+Die area               37,147.5 um2
+Origin                 Lower left corner, at 0, 0
+Placed cells           52,929 standard cells and 8 SRAMs
+=====================  ==============================
+
+2. Pins and Routing
+===================
+
+The pins are placed as listed below. The SRAMs stand along the south edge, which
+has no pin.
+
+========  ============================================================  =====  ======
+Edge      Ports                                                         Layer  Pins
+========  ============================================================  =====  ======
+West      s_axis_* (ingress, from the abutting NoC bridge)              M4     259
+East      m_axis_* (egress, to the planner scratchpad)                  M4     70
+North     core_clk, core_rst_n, reg_clk, reg_rst_n, register port,      M5     96
+          scan_en, scan_in, scan_out
+South     none                                                                 0
+========  ============================================================  =====  ======
+
+Signals inside the macro use M1 to M7, and M8 and M9 carry its power mesh. The
+LEF obstructs every metal layer from M1 to M9 over the whole die, apart from the
+pins, so the chip routes no signal across the macro and reaches each pin from
+outside the die edge on the pin's own layer.
+
+3. Power
+========
+
+The supply pins VDD and VSS are the macro's M9 straps, 1.6 um wide, which run
+north to south over the core height at a pitch of 21.6 um per net. The chip's
+grid connects to them from above. The figures to budget for each instance are
+listed below.
+
+=============================  =====================================================  ===========
+Item                           Figure                                                 Run
+=============================  =====================================================  ===========
+SRAMs                          3 mW each, 24 mW per instance, assumed by the grid     limit
+                               design and the drop analysis
+Power in the throughput run    77.3 mW, of which 47.4 mW SRAM (estimate)              release-2
+Idle standard-cell power       0.304 mW, 1.02% of full load (target at most 15%)      release-2
+Static drop inside the macro   1.41%, 9.8 mV, an estimate (target at most 3%)         release-2
+Vt mix                         86.0% RVT, 12.2% LVT, 1.8% SLVT (targets SLVT at       release-2
+                               most 28%, RVT at least 35%)
+=============================  =====================================================  ===========
+
+The drop is measured with every M9 strap of the macro as a source, so the chip's
+drop down to those straps adds to it. The chip's grid budget must therefore leave
+room for the macro's 3%. The block idles through most of each planning cycle, so
+the idle figure weighs most in its average power.
+
+4. Clocks
 =========
 
 The macro has two clock ports, listed below. They need no phase or frequency
@@ -31,14 +89,28 @@ reg_clk     250 MHz       100 MHz     Register port, asynchronous to core_clk
 Each clock port is assumed to be driven by a BUFx4 RVT or stronger. The macro
 gates core_clk at its own root when it is idle, so the chip need not gate it.
 Both clocks must run while their resets are low, because each reset is
-synchronized to its clock. The Liberty views give port timing against the
-clock pins, so the chip's tree is balanced against those views.
+synchronized to its clock.
+
+The insertion delay inside the macro, from the clock pin to the mean arrival at
+the registers, is listed below (run release-2, from the extracted
+parasitics). Clock skew is the sign-off figure over all register clock pins.
+
+==========  ==========  ==========  ==========  ==========
+Clock       SS          TT          FF          Skew, SS
+==========  ==========  ==========  ==========  ==========
+core_clk    297.4 ps    229.5 ps    194.6 ps    132.0 ps
+reg_clk     43.1 ps     32.5 ps     27.0 ps     1.6 ps
+==========  ==========  ==========  ==========  ==========
+
+The Liberty views give port timing against the clock pins, with the insertion
+delay inside, so the chip's tree is balanced against those views and needs no
+latency of its own for the macro.
 
 While s_axis_tvalid is 1 the macro keeps its clock running, even with
 CTRL.ENABLE at 0. A source with nothing to send should keep s_axis_tvalid at 0
 so that the clock can stop.
 
-3. Resets
+5. Resets
 =========
 
 core_rst_n and reg_rst_n are asynchronous and active low, and each is
@@ -63,7 +135,7 @@ frame. Either the source is reset together with the macro, or software recovers
 with CTRL.DISCARD as the Interface Specification, section 9, gives. A
 register-port reset leaves the frame and the streams undisturbed.
 
-4. Register Port
+6. Register Port
 ================
 
 The register port is a four-phase handshake on reg_clk (Interface Specification,
@@ -72,55 +144,7 @@ section 5). The requester sits in the reg_clk domain. An access takes at least
 core reset is held until the reset ends, so a requester's time-out must be
 longer than the longest core reset plus one access.
 
-5. Pin Sides
-============
-
-The pins are placed as listed below. The SRAMs stand along the south edge.
-
-========  ============================================================  ======
-Edge      Ports                                                         Pins
-========  ============================================================  ======
-West      s_axis_* (ingress, from the abutting NoC bridge)              259
-East      m_axis_* (egress, to the planner scratchpad)                  70
-North     core_clk, core_rst_n, reg_clk, reg_rst_n, register port,      96
-          scan_en, scan_in, scan_out
-South     none                                                          0
-========  ============================================================  ======
-
-Signals inside the macro use M1 to M7, and M8 and M9 carry its power mesh, so
-chip signals are routed around the macro.
-
-6. Power
-========
-
-The supply pins VDD and VSS are the macro's M9 straps, and the chip's grid
-connects to them. The figures to budget for each instance are listed below.
-
-=======================================  ==================================================
-Item                                     Figure
-=======================================  ==================================================
-SRAMs                                    3 mW each, 24 mW per instance (assumed)
-Standard cells at full load              Not measured yet (routed design, throughput run)
-Standard cells at idle                   At most 15% of full load (target)
-Static drop inside the macro             At most 3% per rail, from the M9 pins (target)
-Vt mix                                   SLVT at most 28%, RVT at least 35% (target)
-=======================================  ==================================================
-
-The macro's drop is measured from its own M9 pins, and the chip's drop down to
-those pins adds to it. The chip's grid budget must therefore leave room for the
-macro's 3%. The block idles through most of each planning cycle, so the idle
-figure weighs most in its average power.
-
-7. Scan and Modes
-=================
-
-The test ports are scan_en, scan_in[8:0] and scan_out[8:0]. Chains 0 to 7 are on
-core_clk and chain 8 is on reg_clk. In functional mode scan_en is held at 0. In
-scan shift it is held at 1, both clocks run at 100 MHz, and every clock gate
-inside the macro passes its clock. The lengths and order of the chains come with
-the netlist of the build.
-
-8. Port Budgets
+7. Port Budgets
 ===============
 
 The neighbours must meet the budgets listed below. An input delay is the time
@@ -138,29 +162,121 @@ Scan ports         Test controller              50% of period    50% of period  
 Every port, shift  Test controller              5 ns             5 ns             4 fF    BUFx2 RVT
 =================  ===========================  ===============  ===============  ======  ==========
 
-Every input is registered in the macro's first stage and every output comes from
-a register, so no arc of the macro's Liberty views passes through an SRAM.
+Every output comes from a register, and every data, address and framing input is
+registered in the macro's first stage. The handshake inputs s_axis_tvalid,
+m_axis_tready and reg_req pass through the logic that decides which registers
+load before they reach them (Specification, section 16.2). m_axis_tready has the
+least room, +27.7 ps at SS in run release-2, so the planner scratchpad must hold its
+450 ps budget. No arc of the Liberty views passes through an SRAM.
+
+8. Scan
+=======
+
+The test ports are scan_en, scan_in[8:0] and scan_out[8:0]. Chains 0 to 7 are on
+core_clk and hold 1,198 or 1,199 flops each. Chain 8 is on reg_clk and holds 47
+flops. In functional mode scan_en is held at 0. In scan shift it is held at 1,
+both clocks run at 100 MHz, and every clock gate inside the macro passes its
+clock. A load therefore takes 1,199 shift cycles (about 12 us). The scan flop
+of the kit has only an inverted output, so a chain may deliver its pattern true
+or inverted at scan_out, depending on the number of inversions along it.
+
+The build writes the order of each chain to ``build/ofd/scan_chains.txt``, one
+line per flop from scan_in onwards. ``scripts/scan_shift.sh NETLIST CHAINS``
+shifts a pattern through every chain of a netlist in mode shift and checks that
+each arrives intact, true or inverted, at its scan_out. The release run passes it
+on the final netlist (section 9).
 
 9. Hand-off Views
 =================
 
 The views listed below are handed over. They all come from one clean build of
-one checkout, made by the Makefile, together with the sign-off run record of that
-build.
+one checkout, made by ``make signoff`` (or ``make views`` on a built layout),
+together with the sign-off run record of that build. The LEF and both Liberty
+views are also committed in ``views/`` and checked by the sign-off run against
+the ones that the build makes.
 
-=====================  ================================================================
-View                   Contents
-=====================  ================================================================
-GDS                    Layout of the macro
-LEF                    Abstract with pins, blockages and the M9 supply straps
-Liberty, SS            Timing at SS, 0.63 V, 100 C, with maximum RC
-Liberty, FF            Timing at FF with minimum RC
-Netlist                Verilog netlist of the final layout, scan chains included
-SPEF                   Extracted parasitics of the final layout
-SDC                    Constraints of the modes func and shift
-=====================  ================================================================
+=====================  ============================================================  ==============================
+View                   Contents                                                      How it is made
+=====================  ============================================================  ==============================
+GDS                    Layout of the macro, SRAM layouts merged                      KLayout, from the final DEF
+LEF                    Outline, pins, obstructions and the M9 supply straps          OpenROAD write_abstract_lef
+Liberty, SS            Timing at SS, 0.63 V, 100 C, with the extracted parasitics    OpenROAD write_timing_model
+Liberty, FF            Timing at FF, with the extracted parasitics                   OpenROAD write_timing_model
+Netlist                Verilog of the final layout, scan chains included, without    OpenROAD write_verilog
+                       fill, tap and decap cells
+SPEF                   Extracted parasitics of the final layout                      OpenROAD extract_parasitics
+SDC                    Constraints of the modes func and shift                       OpenROAD write_sdc
+=====================  ============================================================  ==============================
 
-Each Liberty view is written with only its own corner loaded, so that the fast
-view carries the fast clock-to-output. The SRAM has only a typical view inside
-the macro, derated by 10%, so the macro's internal timing figures that rest on it
-are estimates.
+Each Liberty view is written in a session of its own with only its corner
+loaded, so that the fast view carries the fast clock-to-output. The views are
+written from the func constraints without their driving cells, so that the
+chip's own drivers are not counted twice. The kit's extraction rules have one
+corner, so the SPEF is the same for SS and FF. The SRAM has only a typical view
+inside the macro, derated by 10%, so every timing figure of the views that rests
+on an SRAM path inside the macro is an estimate. No port arc passes through an
+SRAM.
+
+The abstracts were checked against the routed block with
+``scripts/check_abstract.tcl`` (``make check-abstract``), as listed below.
+
+The LEF has the size of the routed die, and every pin lies on the layer and
+edge that the floorplan gives, with the supplies on M9. The Liberty views were
+compared with flat timing of the routed block at the same corner, each in a
+session with that corner alone and the views' own SPEF, from ideal clock edges
+at the ports and at the loads of the port budgets. The tolerance is 2 ps, a
+quarter of the 8 ps hold uncertainty, because both sides read the same layout,
+libraries and parasitics and only the model's tables lie between them. The
+largest differences, Liberty less flat, are listed below (run release-2, views rewritten by the script of the release commit).
+A negative figure in setup, hold or late clock-to-output, and a positive one
+in early clock-to-output, is optimistic for the chip.
+
+===========================  ================  ================  ================  ================
+Figure                       SS, no derates    SS, 5% OCV        FF, no derates    FF, 5% OCV
+===========================  ================  ================  ================  ================
+Input setup                  0.0               -30.6             0.0               -19.0
+Input hold                   0.0               -28.0             0.0               -16.0
+Clock to output, late        -24.2             -53.0             -12.5             -29.1
+Clock to output, early       +78.3             +102.0            +38.2             +52.5
+===========================  ================  ================  ================  ================
+
+Four gaps are open, and the chip must allow for them until the views change.
+
+- The models carry no OCV derate, because the timing-model writer ignores
+  derates. Setup and hold at the macro's inputs are up to 30.6 ps optimistic
+  at SS and 19.0 ps at FF, about 10% of the insertion delay inside the macro.
+  The chip applies its own 5% derate to the macro's delay arcs and should add
+  that margin to its check arcs (set_timing_derate -cell_check, or clock
+  uncertainty at the macro's clock pins).
+- s_axis_tready's clock-to-output is 24.2 ps short at SS and 12.5 ps at FF even
+  without derates. Its path starts on the free-running clock branch, behind 18
+  delay buffers. The other late clock-to-output arcs lie within 6.4 ps.
+- Liberty holds one clock-to-output arc for each output, which is the latest
+  path. The shortest path to an output is up to 78 ps earlier at SS and 38 ps
+  earlier at FF (s_axis_tready, m_axis_tvalid), so hold at the receiving
+  registers must be checked with that margin or with flat timing.
+- The models give the reset inputs hold arcs, which the block's constraints
+  declare false behind the reset synchronizers.
+
+10. Rebuilding
+==============
+
+The views are rebuilt from a clean checkout with ``make signoff``, which empties
+``build/ofd``, builds every stage from synthesis to the views, runs the sign-off
+command and the project's own checks. It takes about three and a half hours on
+this flow's pinned thread counts (8 for routing, 4 elsewhere) and needs about
+30 GB of memory during detailed routing. The tools are listed in the README. The
+flow repeats exactly at those thread counts, so two clean builds of one commit
+give equal views.
+
+11. Open Items
+==============
+
+The items below are open at the release and stand in the README.
+
+- The abstract gaps of section 9, which also stand in the pending list of the
+  sign-off configuration.
+- Setup at SS has +20.5 ps and hold at FF +9.3 ps, and every path through an
+  SRAM rests on its typical-only view.
+- s_axis_tvalid, m_axis_tready and reg_req pass through logic before their
+  first registers, within their port budgets.

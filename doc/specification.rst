@@ -807,8 +807,9 @@ Synthesis therefore maps to RVT and LVT first, timing repair brings in SLVT only
 on the paths that need it, and cells with slack are swapped to RVT after routing.
 
 The routed layout already meets the mix without a swap (86.0% RVT, 12.2% LVT
-and 1.8% SLVT of 52,929 cells in run pass-3), because synthesis maps to RVT
-first and repair added few SLVT cells. No Vt swap stage is therefore run.
+and 1.8% SLVT of 52,929 cells in the own check of the release run,
+release-1.0), because synthesis maps to RVT first and repair added few SLVT
+cells. No Vt swap stage is therefore run.
 
 17. Verification
 ================
@@ -926,7 +927,9 @@ ECO                    Two rounds on the routed layout, each from extracted para
                        buffers slow register clock pins and repairs slew, setup and hold; the
                        second splits the nets whose extracted slew still exceeds 280 ps and
                        repairs hold with a 10 ps margin
-Fill and views         Fill, GDS, LEF, Liberty at SS and FF, netlist, SPEF
+Fill and views         Fill, GDS, LEF, Liberty at SS and FF, netlist, SPEF. The LEF and
+                       both Liberty views are also committed in ``views/``, and the
+                       sign-off run compares them with the ones just built
 =====================  ===================================================================================
 
 18.1 RTL freeze
@@ -947,3 +950,7 @@ through global placement, the early sign-off on the placed design, and a script
 that holds the placed design and the flow's settings to the floorplan and scan
 targets. ``make signoff`` rebuilds the macro from a clean
 checkout to GDS and runs the sign-off command and the project's own scripts.
+
+The design is signed off at commit c7a931a. Run release-2, ``make signoff``
+in a clean clone of that commit with an empty build folder, gave SIGNOFF PASS,
+and every own check passed.
