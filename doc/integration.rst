@@ -227,7 +227,7 @@ session with that corner alone and the views' own SPEF, from ideal clock edges
 at the ports and at the loads of the port budgets. The tolerance is 2 ps, a
 quarter of the 8 ps hold uncertainty, because both sides read the same layout,
 libraries and parasitics and only the model's tables lie between them. The
-largest differences, Liberty less flat, are listed below (run release-2, views rewritten by the script of the release commit).
+largest differences, Liberty less flat, are listed below (run release-1.0, the views of the release).
 A negative figure in setup, hold or late clock-to-output, and a positive one
 in early clock-to-output, is optimistic for the chip.
 

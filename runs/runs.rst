@@ -26,6 +26,7 @@ pass-3     (2)        sign-off      +20.5       0          +9.3      0          
 release-1  8722ce7    sign-off      +16.6       0          -1.5      0           0      8,085        release-1.rst
 release-1  6bc8232    sign-off      +20.5       0          +9.3      0           0      8,104        release-1.rst
 release-2  c7a931a    sign-off      +20.5       0          +9.3      0           0      8,104        release-2.rst
+rel-1.0    9363984    sign-off      +20.5       0          +9.3      0           0      8,104        release-1.0.rst
 cts-ch-a   (3)        clock tree    -           -          -         -           -      -            cts-channels.rst
 cts-ch-b   704d596    clock tree    +8.0        0          +14.1     -           -      -            cts-channels.rst
 cts-ch-b   704d596    global route  +3.8        0          +9.9      0           -      -            cts-channels.rst

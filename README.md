@@ -19,24 +19,29 @@ routed metal is in `doc/layout.png`.
 
 **The design is signed off at commit c7a931a.** Run release-2, `make signoff` in a clean clone of
 that commit with an empty build folder, gave SIGNOFF PASS with 29 checks passed, and every own
-check passed. Release 1.0 adds the committed abstracts, the checked SRAM enables and the later
-documents, and is cut from the commit that follows it (see Status).
+check passed. **Release 1.0 is commit 9363984**, which adds the committed abstracts, the SRAM-enable
+checks of the bench and the later documents. Its run, release-1.0, took the release-2 build to that
+commit, where `make backend` rebuilt only the views, and gave SIGNOFF PASS with 30 checks passed
+and every own check passed (`runs/release-1.0.rst`). A clean `make signoff` of 9363984 from an
+empty build is still owed, and the abstract check stands in `signoff/pending`.
 
 ## Targets and results
 
 Every figure comes from the run named in its row, and `runs/runs.rst` lists the runs. release-2 is
-`make signoff` in a clean clone of commit c7a931a (`runs/release-2.rst`). The SRAM has a
+`make signoff` in a clean clone of commit c7a931a (`runs/release-2.rst`), and release-1.0 is the
+sign-off run and own checks of the release commit 9363984 on that build (`runs/release-1.0.rst`),
+whose layout figures equal release-2's. The SRAM has a
 typical-only Liberty view, derated by 10%, so every timing, power and IR-drop figure that involves an
 SRAM is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | release-2 |
-| Bit-exact against the reference model | every egress beat | 12 of 12 bench runs on RTL; gate-level check 24 of 24 items on the synthesized and final netlists | release-2 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; 30 with the committed views | release-2; release-1.0 |
+| Bit-exact against the reference model | every egress beat | 12 of 12 listed bench runs and the further run on RTL, with the SRAM-enable checks; gate-level check 24 of 24 items on the synthesized and final netlists | release-1.0 |
 | Step period, uniform flow | step_cycles x lanes / 16384 <= 1.01 | 2060 cycles x 8 / 16384 = 1.006 | release-2 |
 | Latency, first-patch windows | <= 18 cycles | 16 cycles | release-2 |
-| Line and branch coverage | >= 90% | 99.5% lines, 99.5% branches | release-2 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | release-2 |
+| Line and branch coverage | >= 90% | 99.5% lines, 99.5% branches | release-1.0 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | release-1.0 |
 | Placed cells | about 50,000 | 52,929 (logic 42,115 at synthesis) | release-2 |
 | Starting utilization | 52% | 51.82% (54.96% routed) | place-1; release-2 |
 | Outline | 1.25:1, frozen | die 214.974 x 172.800 um, core 210.654 x 168.480 um | release-2 |
@@ -50,10 +55,10 @@ SRAM is an estimate.
 | Static IR drop | <= 3% per rail, 3 mW per SRAM | 1.41% (9.8 mV) | release-2 |
 | Power, throughput run | - | 77.3 mW, of which 47.4 mW SRAM (estimate) | release-2 |
 | Idle standard-cell power | <= 15% of full load | 0.304 mW against 29.863 mW, 1.02% | release-2, `scripts/idle_power.sh` |
-| Vt mix | SLVT <= 28%, RVT >= 35% | 1.8% SLVT, 86.0% RVT, 12.2% LVT of 52,929 cells | release-2, `scripts/vt_mix.tcl` |
+| Vt mix | SLVT <= 28%, RVT >= 35% | 1.8% SLVT, 86.0% RVT, 12.2% LVT of 52,929 cells, without a swap stage | release-1.0, `scripts/vt_mix.tcl` |
 | Scan shift | every chain | 9 of 9 chains shift | release-2, `scripts/scan_shift.sh` |
 | Control outputs after reset | known | known on RTL and netlist | release-2, `scripts/xcheck.sh` |
-| Abstracts against the routed block | LEF exact, Liberty within 2 ps | LEF pass; Liberty gaps, listed below | `scripts/check_abstract.tcl` on release-2 |
+| Abstracts against the routed block | LEF exact, Liberty within 2 ps | LEF pass; Liberty gaps, listed below | release-1.0, `scripts/check_abstract.tcl` |
 
 ## Status
 
@@ -68,9 +73,14 @@ Closed:
   (`make backend`), with the LEF and both Liberty views committed in `views/`.
 - Sign-off: the clean run release-2 at commit c7a931a (above). It repeated pass-3 exactly, stage
   report for stage report, so the ECO refactoring of commit 19a7bda changed nothing.
+- Release 1.0 at commit 9363984: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of the
+  release-1.0 build, with sizes and sha256 sums in `runs/release-1.0.rst`.
 - The worst paths and the setup margin are analysed in `runs/release-2.rst`, section 4 and 5.
 
 Open:
+- A clean `make signoff` of the release commit 9363984 from an empty build folder. Release-1.0
+  reused the release-2 build, with only the views rebuilt, and `signoff run --release` was not
+  run, since `signoff/pending` is not empty.
 - The Liberty views differ from flat timing of the routed block beyond the 2 ps tolerance of
   `make check-abstract`, which stands in `signoff/pending` (Integration Notes, section 9): no OCV
   derate in the models (input setup and hold up to 30.6 ps optimistic at SS), s_axis_tready's
