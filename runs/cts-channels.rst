@@ -115,7 +115,36 @@ global routing is now in a channel (``u_store0.banks[2].address[1]``,
 405.0 ps at SS against a mean of 336.5 ps), and the worst tree pin is the
 input of the delay buffer ``delaybuf_20_core_clk`` at 180.6 ps.
 
-5. Verdict
+5. Detailed Route
+=================
+
+After release-2 had ended, the trial's routing stage was run once more in
+full, with the pinned 8 threads, global routing included (1 h 14 min, peak
+28.8 GB, 0 router violations). Its extracted parasitics were compared with
+pass-3's ``6_2_route`` at the same stage, before either ECO round, with
+``scripts/clock_report.tcl`` and ``scripts/worst_paths.tcl`` (one corner a
+session for the slacks). The table below gives the figures.
+
+=========================================  ================  ================
+Figure, detailed route, extracted          pass-3            trial
+=========================================  ================  ================
+Setup WNS, SS / FF (ps)                    +16.7 / +234.2    +4.0 / +245.3
+Hold WNS, SS / FF (ps)                     +35.4 / -16.9     +19.5 / +3.2
+core_clk skew, SS / FF (ps)                161.9 / 146.2     126.1 / 101.1
+core_clk mean insertion, SS / FF (ps)      308.0 / 204.3     313.6 / 202.5
+Worst register clock-pin slew, SS (ps)     99.5              52.4
+Worst clock-tree pin slew, SS (ps)         383.5             178.3
+Hold buffers                               5,722             4,736
+Slew misses                                25                3
+Channel inputs over 320 ps, SS             14                1
+=========================================  ================  ================
+
+The trial is better on every clock and electrical figure and on hold at FF,
+but its setup at SS is 12.7 ps lower before the ECO rounds, so it is not
+better on every figure at this stage either. The ECO rounds and sign-off of
+the trial were not run.
+
+6. Verdict
 ==========
 
 The change is not adopted in this build. At global routing it is better
@@ -131,12 +160,12 @@ machine, beyond what was left beside the clean run of the current head
 ``cts-channels`` (commit 704d596) as the first candidate for the next
 build.
 
-6. Not run
+7. Not run
 ==========
 
-Detailed routing, the ECO rounds, extraction and sign-off were not run on
-the trial, so none of its figures is a sign-off figure, and the number of
-nets that the second ECO round would still find over 280 ps is not known.
+The ECO rounds and sign-off were not run on the trial, so none of its
+figures is a sign-off figure, and the number of nets that the second ECO
+round would still find over 280 ps is not known.
 The routing change was not run alone on the pass-3 tree, so its share of
 the gain at global routing is not known. The TT corner was not loaded. The
 routing stage ran with 3 threads instead of the pinned 8, through the

@@ -30,6 +30,7 @@ rel-1.0    9363984    sign-off      +20.5       0          +9.3      0          
 cts-ch-a   (3)        clock tree    -           -          -         -           -      -            cts-channels.rst
 cts-ch-b   704d596    clock tree    +8.0        0          +14.1     -           -      -            cts-channels.rst
 cts-ch-b   704d596    global route  +3.8        0          +9.9      0           -      -            cts-channels.rst
+cts-ch-b   704d596    detail route  +4.0        0          +3.2      -           0      -            cts-channels.rst
 =========  =========  ============  ==========  =========  ========  ==========  =====  ===========  ===============================
 
 (1) The commit that adds ``flow/cts.tcl`` and ``flow/route.tcl``.

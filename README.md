@@ -87,8 +87,9 @@ Open:
   clock-to-output 24.2 ps short at SS, no early clock-to-output arc (the shortest path up to 78 ps
   earlier at SS), and hold arcs on the reset inputs. The LEF matches the floorplan.
 - The channel clock branches and checked repair rounds of `runs/cts-channels.rst` improve skew
-  (118.2 against 142.2 ps at SS), clock-pin slew and the channel nets at global route, but were
-  judged only there and are not adopted. They stay on the branch `cts-channels`.
+  (126.1 against 161.9 ps at SS after detailed routing), clock-pin slew, hold at FF and the channel
+  nets, but leave setup at SS 12.7 ps lower before the ECO rounds, which were not run on them. They
+  are not adopted and stay on the branch `cts-channels`.
 - Timing margins are small and partly estimates: setup +20.5 ps at SS and hold +9.3 ps at FF, and
   every path through an SRAM rests on its typical-only view.
 - Mutant survivors that no test at the ports can catch: `u_ingress.slot1_tag[14]` stuck at 1,
