@@ -211,7 +211,8 @@ SDC                    Constraints of the modes func and shift                  
 Each Liberty view is written in a session of its own with only its corner
 loaded, so that the fast view carries the fast clock-to-output. The views are
 written from the func constraints without their driving cells, so that the
-chip's own drivers are not counted twice. The kit's extraction rules have one
+chip's own drivers are not counted twice. The reset inputs carry setup arcs
+only, since the block's constraints give them no hold check. The kit's extraction rules have one
 corner, so the SPEF is the same for SS and FF. The SRAM has only a typical view
 inside the macro, derated by 10%, so every timing figure of the views that rests
 on an SRAM path inside the macro is an estimate. No port arc passes through an
@@ -240,7 +241,7 @@ Clock to output, late        -24.2             -53.0             -12.5          
 Clock to output, early       +78.3             +102.0            +38.2             +52.5
 ===========================  ================  ================  ================  ================
 
-Four gaps are open, and the chip must allow for them until the views change.
+Three gaps are open, and the chip must allow for them until the views change.
 
 - The models carry no OCV derate, because the timing-model writer ignores
   derates. Setup and hold at the macro's inputs are up to 30.6 ps optimistic
@@ -255,8 +256,6 @@ Four gaps are open, and the chip must allow for them until the views change.
   path. The shortest path to an output is up to 78 ps earlier at SS and 38 ps
   earlier at FF (s_axis_tready, m_axis_tvalid), so hold at the receiving
   registers must be checked with that margin or with flat timing.
-- The models give the reset inputs hold arcs, which the block's constraints
-  declare false behind the reset synchronizers.
 
 10. Rebuilding
 ==============

@@ -45,6 +45,10 @@ create_clock -name reg_clk  -period 4000 [get_ports reg_clk]
 set_case_analysis 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
+# The reset ports are asynchronous and the block's constraints give them no
+# hold check, so the model must not carry one either.
+set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+
 # The LEF and the Liberty models are also committed, marked as generated.
 proc mark_generated {path comment} {
     set channel [open $path r]

@@ -84,8 +84,8 @@ Open:
 - The Liberty views differ from flat timing of the routed block beyond the 2 ps tolerance of
   `make check-abstract`, which stands in `signoff/pending` (Integration Notes, section 9): no OCV
   derate in the models (input setup and hold up to 30.6 ps optimistic at SS), s_axis_tready's
-  clock-to-output 24.2 ps short at SS, no early clock-to-output arc (the shortest path up to 78 ps
-  earlier at SS), and hold arcs on the reset inputs. The LEF matches the floorplan.
+  clock-to-output 24.2 ps short at SS, and no early clock-to-output arc (the shortest path up to
+  78 ps earlier at SS). The LEF matches the floorplan.
 - The channel clock branches and checked repair rounds of `runs/cts-channels.rst` improve skew
   (126.1 against 161.9 ps at SS after detailed routing), clock-pin slew, hold at FF and the channel
   nets, but leave setup at SS 12.7 ps lower before the ECO rounds, which were not run on them. They
