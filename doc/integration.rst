@@ -222,40 +222,48 @@ The abstracts were checked against the routed block with
 ``scripts/check_abstract.tcl`` (``make check-abstract``), as listed below.
 
 The LEF has the size of the routed die, and every pin lies on the layer and
-edge that the floorplan gives, with the supplies on M9. The Liberty views were
-compared with flat timing of the routed block at the same corner, each in a
-session with that corner alone and the views' own SPEF, from ideal clock edges
-at the ports and at the loads of the port budgets. The tolerance is 2 ps, a
-quarter of the 8 ps hold uncertainty, because both sides read the same layout,
-libraries and parasitics and only the model's tables lie between them. The
-largest differences, Liberty less flat, are listed below (run release-1.0, the views of the release).
-A negative figure in setup, hold or late clock-to-output, and a positive one
-in early clock-to-output, is optimistic for the chip.
+edge that the floorplan gives, with the supplies on M9. Each Liberty view is
+read by OpenSTA as the chip will read it, in a netlist that holds one instance
+of the block with a chip port on each of its pins, and the boundary figures are
+compared with flat timing of the routed block at the same corner, read by
+OpenROAD with the views' own SPEF. Both sides have the same clocks, ideal edges
+at the ports, the loads of the port budgets, and either the 5% derates of
+sign-off or none. The chip applies its derates to the model's delay arcs as to
+any cell. The tolerance is 2 ps, a quarter of the 8 ps hold uncertainty,
+because both sides read the same layout, libraries and parasitics and only the
+model's tables lie between them.
+
+The largest differences, Liberty less flat, are listed below (check-abstract
+of commit cc62e39 on the views of that commit, made from the release-2 layout).
+A negative figure in setup, hold or late clock-to-output, and a positive one in
+early clock-to-output, is optimistic for the chip.
 
 ===========================  ================  ================  ================  ================
 Figure                       SS, no derates    SS, 5% OCV        FF, no derates    FF, 5% OCV
 ===========================  ================  ================  ================  ================
 Input setup                  0.0               -30.6             0.0               -19.0
 Input hold                   0.0               -28.0             0.0               -16.0
-Clock to output, late        -24.2             -53.0             -12.5             -29.1
-Clock to output, early       +78.3             +102.0            +38.2             +52.5
+Clock to output, late        -2.7              -2.9              -2.7              -2.8
+Clock to output, early       +95.2             +90.5             +47.1             +44.8
 ===========================  ================  ================  ================  ================
 
 Three gaps are open, and the chip must allow for them until the views change.
 
-- The models carry no OCV derate, because the timing-model writer ignores
-  derates. Setup and hold at the macro's inputs are up to 30.6 ps optimistic
+- The timing-model writer drops every derate, so the setup and hold arcs carry
+  no OCV from inside the macro. At the chip they are up to 30.6 ps optimistic
   at SS and 19.0 ps at FF, about 10% of the insertion delay inside the macro.
-  The chip applies its own 5% derate to the macro's delay arcs and should add
-  that margin to its check arcs (set_timing_derate -cell_check, or clock
-  uncertainty at the macro's clock pins).
-- s_axis_tready's clock-to-output is 24.2 ps short at SS and 12.5 ps at FF even
-  without derates. Its path starts on the free-running clock branch, behind 18
-  delay buffers. The other late clock-to-output arcs lie within 6.4 ps.
-- Liberty holds one clock-to-output arc for each output, which is the latest
-  path. The shortest path to an output is up to 78 ps earlier at SS and 38 ps
-  earlier at FF (s_axis_tready, m_axis_tvalid), so hold at the receiving
+  The clock-to-output arcs do not have this gap, since the chip's own derate
+  scales them. The chip should add the margin to the macro's check arcs, by
+  clock uncertainty at the macro's clock pins or by flat timing.
+- Liberty holds one clock-to-output arc for each output, from the latest path.
+  The shortest path to an output is up to 95.2 ps earlier at SS and 47.1 ps
+  earlier at FF (s_axis_tready, whose latest path starts at the core reset
+  synchronizer; m_axis_tvalid at 38.0 and 34.6 ps), so hold at the receiving
   registers must be checked with that margin or with flat timing.
+- s_axis_tready's clock-to-output is 2.7 ps short at both corners and
+  m_axis_tdata[24]'s 2.1 ps at SS with derates. The model reduces the wire
+  between the output buffer and the pin to a pin capacitance. Every other
+  late clock-to-output arc lies within 2 ps.
 
 10. Rebuilding
 ==============

@@ -2,13 +2,15 @@
 # check_abstract.tcl: LEF and Liberty views against the routed block
 # ------------------------------------------------------------------
 
-# CHECK is LEF, SS or FF. A Liberty corner runs alone in its session,
+# CHECK is LEF, SS or FF. A Liberty corner runs alone in its sessions,
 # because with both corners loaded the fast figures come out slow.
 set check      $::env(CHECK)
 set views_dir  $::env(VIEWS_DIR)
 set final_dir  $::env(FINAL_DIR)
 set floorplan  $::env(FLOORPLAN_DB)
-set_thread_count 3
+if {[info commands set_thread_count] ne ""} {
+    set_thread_count 3
+}
 
 set failures 0
 proc fail {message} {
@@ -269,165 +271,24 @@ if {$check eq "LEF"} {
 
 # ================================================================ Liberty model
 
-# A small reader for the model that write_timing_model writes. Every line
-# must be a group, an attribute or a closing brace, and every table a scalar
-# or a load table, or the check fails.
-proc read_model {path} {
-    set stream [open $path]
-    set number 0
-    set stack {}
-    set pins [dict create]
-    set templates [dict create]
-    while {[gets $stream line] >= 0} {
-        incr number
-        if {[regexp {^\s*$} $line] || [regexp {^\s*/\*.*\*/\s*$} $line]} {
-            continue
-        }
-        if {[regexp {^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{\s*$} $line -> group argument]} {
-            lappend stack [list $group $argument]
-            switch -- $group {
-                pin    { set pin $argument; dict set pins $pin {direction "" arcs {}} }
-                timing { set arc [dict create related "" type "" tables {}] }
-                lu_table_template { set template $argument; dict set templates $template {variable "" index {}} }
-            }
-            if {$group in {rise_constraint fall_constraint cell_rise cell_fall rise_transition fall_transition}} {
-                set table [dict create template $argument index {} values {}]
-            }
-            continue
-        }
-        if {[regexp {^\s*\}\s*$} $line]} {
-            if {![llength $stack]} {
-                fail "$path:$number: a closing brace without a group"
-                break
-            }
-            lassign [lindex $stack end] group argument
-            set stack [lrange $stack 0 end-1]
-            if {$group in {rise_constraint fall_constraint cell_rise cell_fall rise_transition fall_transition}} {
-                dict set arc tables $group $table
-            } elseif {$group eq "timing"} {
-                dict set pins $pin arcs [linsert [dict get $pins $pin arcs] end $arc]
-            }
-            continue
-        }
-        if {[regexp {^\s*(\w+)\s*:\s*"?([^";]*?)"?\s*;?\s*$} $line -> name value]} {
-            set group [lindex $stack end 0]
-            if {$group eq "timing" && $name in {related_pin timing_type}} {
-                dict set arc [dict get {related_pin related timing_type type} $name] $value
-            } elseif {$group eq "pin" && $name eq "direction"} {
-                dict set pins $pin direction $value
-            } elseif {$group eq "lu_table_template" && $name eq "variable_1"} {
-                dict set templates $template variable $value
-            } elseif {$group eq "library" && $name in {time_unit}} {
-                set ::model_time_unit $value
-            } elseif {$name in {variable_2 variable_3}} {
-                fail "$path:$number: a table of more than one variable"
-            }
-            continue
-        }
-        if {[regexp {^\s*(\w+)\s*\((.*)\)\s*;\s*$} $line -> name value]} {
-            set group [lindex $stack end 0]
-            set numbers [split [string map {\" "" " " ""} $value] ,]
-            if {$name eq "values"} {
-                dict set table values $numbers
-            } elseif {$name eq "index_1" && $group eq "lu_table_template"} {
-                dict set templates $template index $numbers
-            } elseif {$name eq "index_1"} {
-                dict set table index $numbers
-            } elseif {$name in {index_2 index_3}} {
-                fail "$path:$number: a table of more than one variable"
-            } elseif {$name eq "capacitive_load_unit"} {
-                set ::model_load_unit [string tolower [string map {" " ""} $value]]
-            }
-            continue
-        }
-        fail "$path:$number: line not understood: [string trim $line]"
-    }
-    close $stream
-    if {[llength $stack]} {
-        fail "$path: [llength $stack] groups left open at the end"
-    }
-    return [list $pins $templates]
+# Each corner takes two sessions. SIDE=flat reads the routed block with its
+# SPEF in OpenROAD and saves the boundary figures; SIDE=model reads the
+# Liberty view in OpenSTA as the chip will, through a netlist that holds one
+# instance of the block, and compares. Both sides get the same constraints.
+set corner $check
+if {$corner ni {SS FF}} {
+    puts "check-abstract: FAIL CHECK is $corner, not LEF, SS or FF"
+    exit 1
 }
+set side $::env(SIDE)
+set figures_file $::env(WORK_DIR)/figures_$corner.tcl
 
-# The table's value at a load, interpolated as a timer does
-proc table_value {table templates load} {
-    set values [dict get $table values]
-    if {[dict get $table template] eq "scalar"} {
-        if {[llength $values] != 1} {
-            error "a scalar table with [llength $values] values"
-        }
-        return [lindex $values 0]
-    }
-    set index [dict get $table index]
-    set template [dict get $table template]
-    if {![dict exists $templates $template]} {
-        error "template $template is not defined"
-    }
-    if {![llength $index]} {
-        set index [dict get $templates $template index]
-    }
-    if {[dict get $templates $template variable] ne "total_output_net_capacitance"} {
-        error "template $template is over [dict get $templates $template variable]"
-    }
-    if {[llength $index] != [llength $values] || [llength $index] < 2} {
-        error "a table of [llength $index] loads and [llength $values] values"
-    }
-    set last [expr {[llength $index] - 2}]
-    for {set i 0} {$i < $last && $load > [lindex $index [expr {$i + 1}]]} {incr i} {}
-    set x0 [lindex $index $i]
-    set x1 [lindex $index [expr {$i + 1}]]
-    set y0 [lindex $values $i]
-    set y1 [lindex $values [expr {$i + 1}]]
-    return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
-}
+# ---------------------------------------------------------------- boundary figures
 
-# {figure edge} -> value of every arc of a port, from the model
-proc model_figures {port pins templates} {
-    set figures [dict create]
-    set load [port_load $port]
-    foreach arc [dict get $pins $port arcs] {
-        set type [dict get $arc type]
-        set related [dict get $arc related]
-        switch -- $type {
-            setup_rising { set figure setup; set kinds {rise_constraint fall_constraint} }
-            hold_rising  { set figure hold;  set kinds {rise_constraint fall_constraint} }
-            rising_edge  { set figure output; set kinds {cell_rise cell_fall} }
-            default {
-                fail "$port: an arc of type $type, which the check does not compare"
-                continue
-            }
-        }
-        if {$related ne [clock_of $port]} {
-            fail "$port: a $type arc from $related, not from [clock_of $port]"
-            continue
-        }
-        foreach kind $kinds edge {rise fall} {
-            if {![dict exists $arc tables $kind]} {
-                fail "$port: the $type arc has no $kind table"
-                continue
-            }
-            if {[catch {table_value [dict get $arc tables $kind] $templates $load} value]} {
-                fail "$port: the $kind table of the $type arc can't be read: $value"
-                continue
-            }
-            if {[dict exists $figures [list $figure $edge]]} {
-                fail "$port: two $type arcs"
-            }
-            dict set figures [list $figure $edge] $value
-            if {$figure eq "output"} {
-                dict set figures [list output_early $edge] $value
-            }
-        }
-    }
-    return $figures
-}
-
-# ---------------------------------------------------------------- flat timing
-
-# The setup and hold requirements at an input are the worst over its
-# capturing registers, measured from an ideal edge at the clock port as the
-# model writer does: data arrival less capture clock latency plus the check.
-proc flat_figures {port direction} {
+# Setup and hold at an input are the worst over its capturing registers,
+# measured from an ideal edge at the clock port: data arrival less capture
+# clock latency plus the check. Clock to output is the arrival at the port.
+proc boundary_figures {port direction} {
     set figures [dict create]
     foreach edge {rise fall} {
         if {$direction eq "input"} {
@@ -455,151 +316,208 @@ proc flat_figures {port direction} {
     return $figures
 }
 
-# ---------------------------------------------------------------- session
+# ---------------------------------------------------------------- constraints
 
-set corner $check
-if {$corner ni {SS FF}} {
-    puts "check-abstract: FAIL CHECK is $corner, not LEF, SS or FF"
-    exit 1
-}
-foreach path [list $final_dir/ofd.odb $views_dir/ofd_$corner.spef $views_dir/ofd_$corner.lib] {
-    require_file $path
+# The functional clocks and settings with ideal edges at every port, as
+# the model is written: no driving cells, no uncertainty, and zero port
+# delays. The reset ports get no hold check, as in func.sdc.
+proc apply_constraints {ports} {
+    set ::clock_tree_built 1
+    create_clock -name core_clk -period 1000 [get_ports core_clk]
+    create_clock -name reg_clk  -period 4000 [get_ports reg_clk]
+    set_case_analysis 0 [get_ports scan_en]
+    rename set_driving_cell sdc_set_driving_cell
+    proc set_driving_cell {args} {}
+    source [file join [file dirname [info script]] .. constraints common.sdc]
+    rename set_driving_cell {}
+    rename sdc_set_driving_cell set_driving_cell
+    set_clock_uncertainty 0 [all_clocks]
+    set_clock_groups -asynchronous -group core_clk -group reg_clk
+    set resets [get_ports {core_rst_n reg_rst_n}]
+    set_false_path -hold -from $resets
+    foreach entry $ports {
+        lassign $entry name direction
+        if {$direction eq "input"} {
+            set_input_delay 0 -clock [clock_of $name] [get_ports $name]
+        } else {
+            set_output_delay 0 -clock [clock_of $name] [get_ports $name]
+            set_load [port_load $name] [get_ports $name]
+        }
+    }
 }
 
-lassign [read_model $views_dir/ofd_$corner.lib] model_pins model_templates
-if {![info exists model_time_unit] || $model_time_unit ne "1ps"} {
-    fail "the model's time unit is [expr {[info exists model_time_unit] ? $model_time_unit : "missing"}], not 1ps"
+# Sign-off carries the 5% derates of the specification, and the chip
+# applies them to the model's arcs too. The figures without derates show
+# whether the model describes this layout at all.
+proc measure {ports} {
+    set flat [dict create]
+    foreach condition {ocv nominal} {
+        if {$condition eq "nominal"} {
+            unset_timing_derate
+        }
+        foreach entry $ports {
+            lassign $entry port direction
+            dict set flat $condition $port [boundary_figures $port $direction]
+        }
+    }
+    return $flat
 }
-if {![info exists model_load_unit] || $model_load_unit ne "1,ff"} {
-    fail "the model's load unit is [expr {[info exists model_load_unit] ? $model_load_unit : "missing"}], not 1 fF"
+
+proc check_units {} {
+    if {abs([sta::capacitance_sta_ui 1e-15] - 1.0) > 1e-6 || abs([sta::time_sta_ui 1e-12] - 1.0) > 1e-6} {
+        fail "the session's units are not ps and fF"
+    }
 }
-if {$failures} {
+
+# Signal ports of the netlist, {name direction} for each bit
+proc signal_ports {supplies} {
+    set ports {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name in $supplies} {
+            continue
+        }
+        if {[get_property $port direction] ni {input output}} {
+            fail "port $name is [get_property $port direction]"
+            continue
+        }
+        if {[interface_of $name] eq ""} {
+            fail "port $name belongs to no interface of the specification"
+            continue
+        }
+        if {[interface_of $name] ne "clocks"} {
+            lappend ports [list $name [get_property $port direction]]
+        }
+    }
+    return [lsort -index 0 $ports]
+}
+
+# ================================================================ flat side
+
+if {$side eq "flat"} {
+    foreach path [list $final_dir/ofd.odb $views_dir/ofd_$corner.spef] {
+        require_file $path
+    }
+    read_db $final_dir/ofd.odb
+    set corners $corner
+    source [file join [file dirname [info script]] .. flow corners.tcl]
+    if {[llength [sta::scenes]] != 1} {
+        fail "the session holds [llength [sta::scenes]] corners"
+    }
+    read_spef $views_dir/ofd_$corner.spef
+
+    # Unused inputs (most of reg_wdata) drive no net, so they have no parasitics.
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    set unloaded 0
+    foreach line [split $annotation \n] {
+        if {![regexp {^\s+(\S+)\s*$} $line -> driver]} {
+            continue
+        }
+        set bterm [[ord::get_db_block] findBTerm $driver]
+        if {$bterm ne "NULL" && ([$bterm getNet] eq "NULL" || [[$bterm getNet] getITermCount] == 0)} {
+            incr unloaded
+        } else {
+            fail "net of $driver has no parasitics in ofd_$corner.spef"
+        }
+    }
+    if {![regexp {Found 0 partially unannotated drivers} $annotation]} {
+        fail "the SPEF annotates some nets partly: [string trim [lindex [split $annotation \n] end-1]]"
+    }
+    puts "check-abstract: $corner SPEF annotates every loaded net, $unloaded input ports drive no net"
+
+    # Supplies are pins of the block, not of its timing
+    set supplies {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            lappend supplies [$bterm getName]
+        }
+    }
+    set ports [signal_ports $supplies]
+    apply_constraints $ports
+    check_units
+    set channel [open $figures_file w]
+    puts $channel [list set flat_ports $ports]
+    puts $channel [list set flat [measure $ports]]
+    close $channel
+    puts "check-abstract: $corner flat timing of [llength $ports] signal ports saved"
     finish
 }
 
-read_db $final_dir/ofd.odb
-set corners $corner
-source [file join [file dirname [info script]] .. flow corners.tcl]
-if {[llength [sta::scenes]] != 1} {
-    fail "the session holds [llength [sta::scenes]] corners"
-}
-read_spef $views_dir/ofd_$corner.spef
+# ================================================================ model side
 
-# Unused inputs (most of reg_wdata) drive no net, so they have no parasitics.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-set unloaded 0
-foreach line [split $annotation \n] {
-    if {![regexp {^\s+(\S+)\s*$} $line -> driver]} {
-        continue
-    }
-    set bterm [[ord::get_db_block] findBTerm $driver]
-    if {$bterm ne "NULL" && ([$bterm getNet] eq "NULL" || [[$bterm getNet] getITermCount] == 0)} {
-        incr unloaded
-    } else {
-        fail "net of $driver has no parasitics in ofd_$corner.spef"
+foreach path [list $views_dir/ofd_$corner.lib $views_dir/ofd.v $figures_file] {
+    require_file $path
+}
+source $figures_file
+
+# A netlist with one instance of the block and a chip port on each of its
+# ports, taken from the block's own netlist
+set netlist [open $views_dir/ofd.v]
+set declarations {}
+set in_module 0
+while {[gets $netlist line] >= 0} {
+    if {[regexp {^\s*module\s+ofd\s*\(} $line]} {
+        set in_module 1
+    } elseif {$in_module && [regexp {^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*(\w+)\s*;} $line -> direction range name]} {
+        lappend declarations [list $direction $range $name]
+    } elseif {$in_module && [regexp {^\s*(wire|endmodule)\y} $line]} {
+        break
     }
 }
-if {![regexp {Found 0 partially unannotated drivers} $annotation]} {
-    fail "the SPEF annotates some nets partly: [string trim [lindex [split $annotation \n] end-1]]"
+close $netlist
+if {![llength $declarations]} {
+    fail "no port declarations of module ofd in ofd.v"
+    finish
 }
-puts "check-abstract: $corner SPEF annotates every loaded net, $unloaded input ports drive no net"
-
-# ---------------------------------------------------------------- constraints
-
-# The functional clocks and settings, with ideal edges at every port as
-# the model was written: no driving cells, no uncertainty, and a delay of
-# zero from the port's own clock pin. The two clocks are asynchronous.
-set ::clock_tree_built 1
-create_clock -name core_clk -period 1000 [get_ports core_clk]
-create_clock -name reg_clk  -period 4000 [get_ports reg_clk]
-set_case_analysis 0 [get_ports scan_en]
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
-source [file join [file dirname [info script]] .. constraints common.sdc]
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
-set_clock_uncertainty 0 [all_clocks]
-set_clock_groups -asynchronous -group core_clk -group reg_clk
-
-# The reset ports are asynchronous and func.sdc gives them no hold check,
-# so the model has none to compare.
-set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
-
-if {abs([sta::capacitance_sta_ui 1e-15] - 1.0) > 1e-6 || abs([sta::time_sta_ui 1e-12] - 1.0) > 1e-6} {
-    fail "the session's units are not ps and fF"
+set wrapper $::env(WORK_DIR)/ofd_chip_$corner.v
+set channel [open $wrapper w]
+puts $channel "module ofd_chip ([join [lmap entry $declarations {lindex $entry 2}] {, }]);"
+foreach entry $declarations {
+    lassign $entry direction range name
+    puts $channel "  $direction $range $name;"
 }
+puts $channel "  ofd u_ofd ([join [lmap entry $declarations {format .%s(%s) [lindex $entry 2] [lindex $entry 2]}] {, }]);"
+puts $channel "endmodule"
+close $channel
 
-set ports {}
-set supplies {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} {
-        lappend supplies [$bterm getName]
-    }
+if {[catch {read_liberty $views_dir/ofd_$corner.lib} message]} {
+    fail "ofd_$corner.lib can't be read: $message"
+    finish
 }
-foreach port [get_ports *] {
-    set name [get_full_name $port]
-    if {$name in $supplies} {
-        continue
-    }
-    if {[interface_of $name] eq ""} {
-        fail "port $name belongs to no interface of the specification"
-        continue
-    }
-    if {[interface_of $name] eq "clocks"} {
-        continue
-    }
-    set direction [get_property $port direction]
-    lappend ports [list $name $direction]
-    if {$direction eq "input"} {
-        set_input_delay 0 -clock [clock_of $name] $port
-    } else {
-        set_output_delay 0 -clock [clock_of $name] $port
-        set_load [port_load $name] $port
+check_units
+if {[catch {read_verilog $wrapper; link_design ofd_chip} message]} {
+    fail "the wrapper around ofd_$corner.lib can't be linked: $message"
+    finish
+}
+foreach pin [get_pins u_ofd/*] {
+    if {[get_property $pin direction] eq "unknown"} {
+        fail "pin [get_full_name $pin] has no direction in the model"
     }
 }
 
-# ---------------------------------------------------------------- measure
-
-# Sign-off conditions carry the 5% derates of the specification. The model
-# is compared a second time without them, because the model writer leaves
-# them out, and that comparison shows whether it describes this layout.
-set figure_names {setup "input setup" hold "input hold" output "clock to output" output_early "clock to output, early"}
-set tolerance 2.0
-set conditions {ocv "with 5% OCV derates (sign-off)" nominal "without derates (as the model is written)"}
-
-foreach condition {ocv nominal} {
-    if {$condition eq "nominal"} {
-        unset_timing_derate
+set ports [signal_ports {}]
+if {$ports ne $flat_ports} {
+    foreach entry $flat_ports {
+        if {$entry ni $ports} {
+            fail "port [join $entry { (}]) of the routed block is not a port of the model"
+        }
     }
     foreach entry $ports {
-        lassign $entry port direction
-        dict set flat $condition $port [flat_figures $port $direction]
+        if {$entry ni $flat_ports} {
+            fail "the model has port [join $entry { (}]), which the routed block lacks"
+        }
     }
 }
+apply_constraints $ports
+set model [measure $ports]
 
 # ---------------------------------------------------------------- compare
 
-foreach entry $ports {
-    lassign $entry port direction
-    if {![dict exists $model_pins $port]} {
-        fail "port $port is missing from ofd_$corner.lib"
-        dict set model $port {}
-        continue
-    }
-    if {[dict get $model_pins $port direction] ne $direction} {
-        fail "port $port is [dict get $model_pins $port direction] in the model, $direction in the netlist"
-    }
-    dict set model $port [model_figures $port $model_pins $model_templates]
-}
-dict for {port data} $model_pins {
-    if {$port in $supplies} {
-        puts "check-abstract: note: the model lists supply pin $port as a plain [dict get $data direction], without a pg_pin group"
-    } elseif {[interface_of $port] ne "clocks" && [lsearch -exact -index 0 $ports $port] < 0} {
-        fail "the model has port $port, which the netlist lacks"
-    }
-}
+set figure_names {setup "input setup" hold "input hold" output "clock to output" output_early "clock to output, early"}
+set conditions {ocv "with 5% OCV derates (sign-off)" nominal "without derates"}
+set tolerance 2.0
 
 foreach condition {ocv nominal} {
     set rows {}
@@ -611,41 +529,38 @@ foreach condition {ocv nominal} {
             set arcs 0
             set over 0
             set worst ""
-            foreach entry $ports {
+            foreach entry $flat_ports {
                 lassign $entry port direction
                 if {[interface_of $port] ne $interface} {
                     continue
                 }
-                foreach side {rise fall} {
-                    set key [list $figure $side]
-                    set in_model [dict exists $model $port $key]
+                foreach edge {rise fall} {
+                    set key [list $figure $edge]
+                    set in_model [dict exists $model $condition $port $key]
                     set in_flat  [dict exists $flat $condition $port $key]
                     if {!$in_model && !$in_flat} {
                         continue
                     }
                     if {$in_model != $in_flat} {
-                        if {$condition eq "ocv"} {
-                            fail "$port: [dict get $figure_names $figure] ($side) [expr {$in_model ? "is in the model but has no flat path" : "has a flat path but no arc in the model"}]"
-                        }
+                        fail "$port: [dict get $figure_names $figure] ($edge, $condition) [expr {$in_model ? "has a path through the model but none in the block" : "has a path in the block but none through the model"}]"
                         incr over
                         continue
                     }
                     incr arcs
-                    set liberty [dict get $model $port $key]
+                    set liberty  [dict get $model $condition $port $key]
                     set measured [dict get $flat $condition $port $key]
                     set difference [expr {$liberty - $measured}]
                     if {abs($difference) > $tolerance} {
                         incr over
                     }
                     if {$worst eq "" || abs($difference) > abs([lindex $worst 3])} {
-                        set worst [list "$port $side" $liberty $measured $difference]
+                        set worst [list "$port $edge" $liberty $measured $difference]
                     }
                 }
             }
             if {!$arcs && !$over} {
                 continue
             }
-            set verdict [expr {$over ? "FAIL" : "ok"}]
             if {$worst eq ""} {
                 set worst {- - - -}
             } else {
@@ -653,15 +568,15 @@ foreach condition {ocv nominal} {
             }
             lassign $worst label liberty measured difference
             if {$over} {
-                fail "$corner $interface [dict get $figure_names $figure] $condition: $over of [expr {$arcs + 0}] arcs beyond $tolerance ps, largest $label $difference ps"
+                fail "$corner $interface [dict get $figure_names $figure] $condition: $over of $arcs figures beyond $tolerance ps, largest $label $difference ps"
             }
             lappend rows [format "%-9s %-23s %5d   %-22s %9s %9s %9s %5d   %s" \
-                $interface [dict get $figure_names $figure] $arcs $label $liberty $measured $difference $over $verdict]
+                $interface [dict get $figure_names $figure] $arcs $label $liberty $measured $difference $over [expr {$over ? "FAIL" : "ok"}]]
         }
     }
     puts ""
-    puts "check-abstract: $corner, ofd_$corner.lib against flat timing [dict get $conditions $condition], tolerance $tolerance ps"
-    puts [format "%-9s %-23s %5s   %-22s %9s %9s %9s %5s   %s" Interface Figure Arcs "Largest difference at" "Liberty" Flat Diff Over Verdict]
+    puts "check-abstract: $corner, ofd_$corner.lib in a chip netlist against flat timing [dict get $conditions $condition], tolerance $tolerance ps"
+    puts [format "%-9s %-23s %5s   %-22s %9s %9s %9s %5s   %s" Interface Figure Paths "Largest difference at" "Liberty" Flat Diff Over Verdict]
     puts [join $rows \n]
 }
 puts ""

@@ -58,7 +58,7 @@ SRAM is an estimate.
 | Vt mix | SLVT <= 28%, RVT >= 35% | 1.8% SLVT, 86.0% RVT, 12.2% LVT of 52,929 cells, without a swap stage | release-1.0, `scripts/vt_mix.tcl` |
 | Scan shift | every chain | 9 of 9 chains shift | release-2, `scripts/scan_shift.sh` |
 | Control outputs after reset | known | known on RTL and netlist | release-2, `scripts/xcheck.sh` |
-| Abstracts against the routed block | LEF exact, Liberty within 2 ps | LEF pass; Liberty gaps, listed below | release-1.0, `scripts/check_abstract.tcl` |
+| Abstracts against the routed block | LEF exact, Liberty within 2 ps | LEF pass; Liberty gaps, listed below | release-2 layout at cc62e39, `scripts/check_abstract.tcl` |
 
 ## Status
 
@@ -82,10 +82,10 @@ Open:
   reused the release-2 build, with only the views rebuilt, and `signoff run --release` was not
   run, since `signoff/pending` is not empty.
 - The Liberty views differ from flat timing of the routed block beyond the 2 ps tolerance of
-  `make check-abstract`, which stands in `signoff/pending` (Integration Notes, section 9): no OCV
-  derate in the models (input setup and hold up to 30.6 ps optimistic at SS), s_axis_tready's
-  clock-to-output 24.2 ps short at SS, and no early clock-to-output arc (the shortest path up to
-  78 ps earlier at SS). The LEF matches the floorplan.
+  `make check-abstract`, which stands in `signoff/pending` (Integration Notes, section 9): the
+  check arcs carry no OCV derate (input setup and hold up to 30.6 ps optimistic at SS), there is
+  no early clock-to-output arc (the shortest path up to 95.2 ps earlier at SS), and
+  s_axis_tready's clock-to-output is 2.7 ps short. The LEF matches the floorplan.
 - The channel clock branches and checked repair rounds of `runs/cts-channels.rst` improve skew
   (126.1 against 161.9 ps at SS after detailed routing), clock-pin slew, hold at FF and the channel
   nets, but leave setup at SS 12.7 ps lower before the ECO rounds, which were not run on them. They
