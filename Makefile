@@ -160,6 +160,7 @@ own-checks:
 	scripts/scan_shift.sh $(BUILD)/views/ofd.v $(BUILD)/scan_chains.txt
 	$(OPENROAD) -db $(BUILD)/final/ofd.odb scripts/vt_mix.tcl
 	scripts/idle_power.sh $(BUILD)/views/ofd.v $(BUILD)/views/ofd_SS.spef
+	scripts/check_abstract.sh $(BUILD)/views $(BUILD)/final $(BUILD)/2_floorplan.odb
 
 # ---------------------------------------------------------------- continuous integration
 

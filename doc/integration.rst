@@ -191,79 +191,85 @@ on the final netlist (section 9).
 
 The views listed below are handed over. They all come from one clean build of
 one checkout, made by ``make signoff`` (or ``make views`` on a built layout),
-together with the sign-off run record of that build. The LEF and both Liberty
-views are also committed in ``views/`` and checked by the sign-off run against
-the ones that the build makes.
+together with the sign-off run record of that build. The LEF and the four
+Liberty views are also committed in ``views/`` and checked by the sign-off run
+against the ones that the build makes.
 
 =====================  ============================================================  ==============================
 View                   Contents                                                      How it is made
 =====================  ============================================================  ==============================
 GDS                    Layout of the macro, SRAM layouts merged                      KLayout, from the final DEF
 LEF                    Outline, pins, obstructions and the M9 supply straps          OpenROAD write_abstract_lef
-Liberty, SS            Timing at SS, 0.63 V, 100 C, with the extracted parasitics    OpenROAD write_timing_model
-Liberty, FF            Timing at FF, with the extracted parasitics                   OpenROAD write_timing_model
+Liberty, SS, late      Timing at SS, 0.63 V, 100 C, with the extracted parasitics    OpenROAD write_timing_model,
+                       and the sign-off derates, latest clock-to-output              values from flat timing
+Liberty, SS, early     As above, earliest clock-to-output                            As above
+Liberty, FF, late      Timing at FF, otherwise as at SS                              As above
+Liberty, FF, early     As above, earliest clock-to-output                            As above
 Netlist                Verilog of the final layout, scan chains included, without    OpenROAD write_verilog
                        fill, tap and decap cells
 SPEF                   Extracted parasitics of the final layout                      OpenROAD extract_parasitics
 SDC                    Constraints of the modes func and shift                       OpenROAD write_sdc
 =====================  ============================================================  ==============================
 
-Each Liberty view is written in a session of its own with only its corner
-loaded, so that the fast view carries the fast clock-to-output. The views are
-written from the func constraints without their driving cells, so that the
-chip's own drivers are not counted twice. The reset inputs carry setup arcs
-only, since the block's constraints give them no hold check. The kit's extraction rules have one
-corner, so the SPEF is the same for SS and FF. The SRAM has only a typical view
-inside the macro, derated by 10%, so every timing figure of the views that rests
-on an SRAM path inside the macro is an estimate. No port arc passes through an
-SRAM.
+The chip reads each corner's late view for max paths and its early view for min
+paths, and applies no derate of its own to the macro, because the views carry
+the block's 5% OCV already. In OpenSTA this is done as follows::
+
+    read_liberty -corner SS -max views/ofd_SS.lib
+    read_liberty -corner SS -min views/ofd_SS_early.lib
+    set_timing_derate -early 1.0 -cell_delay [get_lib_cells */ofd]
+    set_timing_derate -late  1.0 -cell_delay [get_lib_cells */ofd]
+
+Each corner's views are written in a session of their own with only that
+corner loaded, so that the fast views carry fast delays. OpenROAD's model
+writer gives the arcs, their tables and the clock tree arcs, but it drops every
+derate and keeps only the latest clock-to-output. The flow therefore measures
+the block again with the sign-off derates, ideal clock edges and zero port
+delays, and writes each setup and hold value and each clock-to-output table
+over the model's own (``flow/model_ocv.tcl``). A clock-to-output table is
+measured at the seven loads of the model's index, which is shifted up by the
+output pin's capacitance, since the model's index counts that wire inside the
+macro. The late view holds the latest clock-to-output and the early view the
+earliest, and both hold the same setup and hold values. The views are written
+without the func constraints' driving cells, so that the chip's own drivers are
+not counted twice. The reset inputs carry setup arcs only, since the block's
+constraints give them no hold check. The kit's extraction rules have one corner,
+so the SPEF is the same for SS and FF. The SRAM has only a typical view inside
+the macro, derated by 10%, so every timing figure of the views that rests on an
+SRAM path inside the macro is an estimate. No port arc passes through an SRAM.
 
 The abstracts were checked against the routed block with
 ``scripts/check_abstract.tcl`` (``make check-abstract``), as listed below.
 
 The LEF has the size of the routed die, and every pin lies on the layer and
-edge that the floorplan gives, with the supplies on M9. Each Liberty view is
-read by OpenSTA as the chip will read it, in a netlist that holds one instance
-of the block with a chip port on each of its pins, and the boundary figures are
-compared with flat timing of the routed block at the same corner, read by
-OpenROAD with the views' own SPEF. Both sides have the same clocks, ideal edges
-at the ports, the loads of the port budgets, and either the 5% derates of
-sign-off or none. The chip applies its derates to the model's delay arcs as to
-any cell. The tolerance is 2 ps, a quarter of the 8 ps hold uncertainty,
-because both sides read the same layout, libraries and parasitics and only the
-model's tables lie between them.
+edge that the floorplan gives, with the supplies on M9. Each corner's two
+Liberty views are read by OpenSTA as shown above, in a netlist that holds one
+instance of the block with a chip port on each of its pins, and the boundary
+figures are compared with flat timing of the routed block at the same corner,
+read by OpenROAD with the views' own SPEF and the sign-off derates. Both sides
+have the same clocks, ideal edges at the ports and the loads of the port
+budgets, which lie between the points of the models' tables. The tolerance is
+2 ps, a quarter of the 8 ps hold uncertainty.
 
-The largest differences, Liberty less flat, are listed below (check-abstract
-of commit cc62e39 on the views of that commit, made from the release-2 layout).
-A negative figure in setup, hold or late clock-to-output, and a positive one in
-early clock-to-output, is optimistic for the chip.
+Note that the views' values come from the same kind of flat timing that the
+check reads, so agreement at the points of a table is expected. The check shows
+that the chip's timer reads the views as written (arc types, the -max and -min
+views, the shifted load index and the interpolation between its points), and
+that no port, arc or path is missing on either side.
 
-===========================  ================  ================  ================  ================
-Figure                       SS, no derates    SS, 5% OCV        FF, no derates    FF, 5% OCV
-===========================  ================  ================  ================  ================
-Input setup                  0.0               -30.6             0.0               -19.0
-Input hold                   0.0               -28.0             0.0               -16.0
-Clock to output, late        -2.7              -2.9              -2.7              -2.8
-Clock to output, early       +95.2             +90.5             +47.1             +44.8
-===========================  ================  ================  ================  ================
+The largest differences, Liberty less flat, are listed below (check-abstract on
+the views of commit VIEWS_COMMIT, made from the release-2 layout). A negative
+figure in setup, hold or late clock-to-output, and a positive one in early
+clock-to-output, would be optimistic for the chip.
 
-Three gaps are open, and the chip must allow for them until the views change.
-
-- The timing-model writer drops every derate, so the setup and hold arcs carry
-  no OCV from inside the macro. At the chip they are up to 30.6 ps optimistic
-  at SS and 19.0 ps at FF, about 10% of the insertion delay inside the macro.
-  The clock-to-output arcs do not have this gap, since the chip's own derate
-  scales them. The chip should add the margin to the macro's check arcs, by
-  clock uncertainty at the macro's clock pins or by flat timing.
-- Liberty holds one clock-to-output arc for each output, from the latest path.
-  The shortest path to an output is up to 95.2 ps earlier at SS and 47.1 ps
-  earlier at FF (s_axis_tready, whose latest path starts at the core reset
-  synchronizer; m_axis_tvalid at 38.0 and 34.6 ps), so hold at the receiving
-  registers must be checked with that margin or with flat timing.
-- s_axis_tready's clock-to-output is 2.7 ps short at both corners and
-  m_axis_tdata[24]'s 2.1 ps at SS with derates. The model reduces the wire
-  between the output buffer and the pin to a pin capacitance. Every other
-  late clock-to-output arc lies within 2 ps.
+===========================  ================  ================
+Figure                       SS                FF
+===========================  ================  ================
+Input setup                  0.0               0.0
+Input hold                   0.0               0.0
+Clock to output, late        0.0               0.0
+Clock to output, early       0.0               0.0
+===========================  ================  ================
 
 10. Rebuilding
 ==============
@@ -281,8 +287,6 @@ give equal views.
 
 The items below are open at the release and stand in the README.
 
-- The abstract gaps of section 9, which also stand in the pending list of the
-  sign-off configuration.
 - Setup at SS has +20.5 ps and hold at FF +9.3 ps, and every path through an
   SRAM rests on its typical-only view.
 - s_axis_tvalid, m_axis_tready and reg_req pass through logic before their

@@ -927,9 +927,10 @@ ECO                    Two rounds on the routed layout, each from extracted para
                        buffers slow register clock pins and repairs slew, setup and hold; the
                        second splits the nets whose extracted slew still exceeds 280 ps and
                        repairs hold with a 10 ps margin
-Fill and views         Fill, GDS, LEF, Liberty at SS and FF, netlist, SPEF. The LEF and
-                       both Liberty views are also committed in ``views/``, and the
-                       sign-off run compares them with the ones just built
+Fill and views         Fill, GDS, LEF, late and early Liberty at SS and FF with the
+                       sign-off derates, netlist, SPEF. The LEF and the four Liberty
+                       views are also committed in ``views/``, and the sign-off run
+                       compares them with the ones just built
 =====================  ===================================================================================
 
 18.1 RTL freeze

@@ -16,7 +16,7 @@ ECO_INPUTS    = flow/eco.tcl flow/corners.tcl flow/summary.tcl flow/modes.tcl fl
 ECO_NETS_INPUTS = flow/eco_nets.tcl flow/eco_steps.tcl flow/extract.tcl flow/corners.tcl flow/summary.tcl \
                 flow/modes.tcl flow/parasitics.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(STAMPS)/eco.sha
 FINISH_INPUTS = flow/finish.tcl flow/layout_picture.py $(FLOW_COMMON) $(STAMPS)/eco_nets.sha
-VIEWS_INPUTS  = flow/views.tcl flow/corners.tcl flow/parasitics.tcl $(FLOW_COMMON) \
+VIEWS_INPUTS  = flow/views.tcl flow/model_ocv.tcl flow/signoff_derates.tcl flow/corners.tcl flow/parasitics.tcl $(FLOW_COMMON) \
                 $(CONSTRAINTS) $(STAMPS)/finish.sha
 
 $(STAMPS)/stitch.sha: $(STITCH_INPUTS) FORCE ; $(call stamp)

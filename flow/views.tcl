@@ -59,8 +59,47 @@ proc mark_generated {path comment} {
     close $channel
 }
 
-write_timing_model -library_name ofd_$view -cell_name ofd $views_dir/ofd_$view.lib
+set nominal $views_dir/ofd_${view}_nominal.lib
+write_timing_model -library_name ofd_$view -cell_name ofd $nominal
+
+# ---------------------------------------------------------------- sign-off derates
+
+# The model writer leaves the derates out, so the models take their check
+# and clock-to-output values from the block itself under the sign-off
+# derates. The chip reads the late model with -max and the early one with
+# -min, and applies no further derate to the block.
+source [file join [file dirname [info script]] model_ocv.tcl]
+set lines [read_model_lines $nominal]
+set pins  [model_pins $lines]
+set loads [model_load_index $lines]
+
+source [file join [file dirname [info script]] signoff_derates.tcl]
+
+set checks  [dict create]
+set outputs {}
+dict for {pin data} $pins {
+    if {[dict get $data related] eq "" || [dict get $data related] eq $pin} {
+        continue
+    }
+    if {[dict get $data direction] eq "input"} {
+        set_input_delay 0 -clock [dict get $data related] [get_ports $pin]
+    } else {
+        set_output_delay 0 -clock [dict get $data related] [get_ports $pin]
+        lappend outputs $pin
+    }
+}
+dict for {pin data} $pins {
+    if {[dict get $data direction] eq "input" && [dict get $data related] ni [list "" $pin]} {
+        dict set checks $pin [input_checks $pin]
+    }
+}
+set arrivals [output_arrivals $outputs $loads $views_dir/ofd_$view.spef]
+
+write_model $lines $views_dir/ofd_$view.lib ofd_$view late $pins $checks $arrivals $loads
+write_model $lines $views_dir/ofd_${view}_early.lib ofd_${view}_early early $pins $checks $arrivals $loads
 mark_generated $views_dir/ofd_$view.lib "/* %s */"
+mark_generated $views_dir/ofd_${view}_early.lib "/* %s */"
+file delete $nominal
 
 # ---------------------------------------------------------------- abstract and netlist
 

@@ -286,8 +286,9 @@ set figures_file $::env(WORK_DIR)/figures_$corner.tcl
 # ---------------------------------------------------------------- boundary figures
 
 # Setup and hold at an input are the worst over its capturing registers,
-# measured from an ideal edge at the clock port: data arrival less capture
-# clock latency plus the check. Clock to output is the arrival at the port.
+# from the slack of a zero input delay at an ideal clock edge: the setup
+# figure is the period less the slack, the hold figure the negative slack.
+# Clock to output is the arrival at the port.
 proc boundary_figures {port direction} {
     set figures [dict create]
     foreach edge {rise fall} {
@@ -297,11 +298,9 @@ proc boundary_figures {port direction} {
                 if {$path eq "" || ![$path is_check]} {
                     continue
                 }
-                set arrival [expr {[$path data_arrival_time] * 1e12}]
-                set latency [expr {[$path target_clk_delay] * 1e12}]
-                set margin  [expr {[$path margin] * 1e12}]
-                set value [expr {$figure eq "setup" ? $arrival - $latency + $margin : $latency - $arrival + $margin}]
-                dict set figures [list $figure $edge] $value
+                set slack [expr {[$path slack] * 1e12}]
+                set period [get_property [$path target_clk] period]
+                dict set figures [list $figure $edge] [expr {$figure eq "setup" ? $period - $slack : -$slack}]
             }
         } else {
             foreach {figure side} {output max output_early min} {
@@ -319,20 +318,15 @@ proc boundary_figures {port direction} {
 # ---------------------------------------------------------------- constraints
 
 # The functional clocks and settings with ideal edges at every port, as
-# the model is written: no driving cells, no uncertainty, and zero port
-# delays. The reset ports get no hold check, as in func.sdc.
+# the model is written: the 5% derates of sign-off, no driving cells, no
+# uncertainty, and zero port delays. The reset ports get no hold check, as
+# in func.sdc.
 proc apply_constraints {ports} {
     set ::clock_tree_built 1
     create_clock -name core_clk -period 1000 [get_ports core_clk]
     create_clock -name reg_clk  -period 4000 [get_ports reg_clk]
     set_case_analysis 0 [get_ports scan_en]
-    rename set_driving_cell sdc_set_driving_cell
-    proc set_driving_cell {args} {}
-    source [file join [file dirname [info script]] .. constraints common.sdc]
-    rename set_driving_cell {}
-    rename sdc_set_driving_cell set_driving_cell
-    set_clock_uncertainty 0 [all_clocks]
-    set_clock_groups -asynchronous -group core_clk -group reg_clk
+    source [file join [file dirname [info script]] .. flow signoff_derates.tcl]
     set resets [get_ports {core_rst_n reg_rst_n}]
     set_false_path -hold -from $resets
     foreach entry $ports {
@@ -346,21 +340,13 @@ proc apply_constraints {ports} {
     }
 }
 
-# Sign-off carries the 5% derates of the specification, and the chip
-# applies them to the model's arcs too. The figures without derates show
-# whether the model describes this layout at all.
 proc measure {ports} {
-    set flat [dict create]
-    foreach condition {ocv nominal} {
-        if {$condition eq "nominal"} {
-            unset_timing_derate
-        }
-        foreach entry $ports {
-            lassign $entry port direction
-            dict set flat $condition $port [boundary_figures $port $direction]
-        }
+    set figures [dict create]
+    foreach entry $ports {
+        lassign $entry port direction
+        dict set figures $port [boundary_figures $port $direction]
     }
-    return $flat
+    return $figures
 }
 
 proc check_units {} {
@@ -447,7 +433,7 @@ if {$side eq "flat"} {
 
 # ================================================================ model side
 
-foreach path [list $views_dir/ofd_$corner.lib $views_dir/ofd.v $figures_file] {
+foreach path [list $views_dir/ofd_$corner.lib $views_dir/ofd_${corner}_early.lib $views_dir/ofd.v $figures_file] {
     require_file $path
 }
 source $figures_file
@@ -482,13 +468,16 @@ puts $channel "  ofd u_ofd ([join [lmap entry $declarations {format .%s(%s) [lin
 puts $channel "endmodule"
 close $channel
 
-if {[catch {read_liberty $views_dir/ofd_$corner.lib} message]} {
-    fail "ofd_$corner.lib can't be read: $message"
-    finish
+# The late model serves max paths and setup, the early one min paths and hold
+foreach {model_file role} [list ofd_$corner.lib -max ofd_${corner}_early.lib -min] {
+    if {[catch {read_liberty $role $views_dir/$model_file} message]} {
+        fail "$model_file can't be read: $message"
+        finish
+    }
 }
 check_units
 if {[catch {read_verilog $wrapper; link_design ofd_chip} message]} {
-    fail "the wrapper around ofd_$corner.lib can't be linked: $message"
+    fail "the wrapper around the ofd_$corner models can't be linked: $message"
     finish
 }
 foreach pin [get_pins u_ofd/*] {
@@ -511,73 +500,76 @@ if {$ports ne $flat_ports} {
     }
 }
 apply_constraints $ports
+
+# The models carry the block's own derates, so the chip adds none to them.
+foreach kind {early late} {
+    set_timing_derate -$kind 1.0 -cell_delay [get_lib_cells */ofd]
+    set_timing_derate -$kind 1.0 -cell_check [get_lib_cells */ofd]
+}
 set model [measure $ports]
 
 # ---------------------------------------------------------------- compare
 
 set figure_names {setup "input setup" hold "input hold" output "clock to output" output_early "clock to output, early"}
-set conditions {ocv "with 5% OCV derates (sign-off)" nominal "without derates"}
 set tolerance 2.0
 
-foreach condition {ocv nominal} {
-    set rows {}
-    foreach {interface edge clock load patterns} $interfaces {
-        if {$interface eq "clocks"} {
-            continue
-        }
-        foreach figure {setup hold output output_early} {
-            set arcs 0
-            set over 0
-            set worst ""
-            foreach entry $flat_ports {
-                lassign $entry port direction
-                if {[interface_of $port] ne $interface} {
-                    continue
-                }
-                foreach edge {rise fall} {
-                    set key [list $figure $edge]
-                    set in_model [dict exists $model $condition $port $key]
-                    set in_flat  [dict exists $flat $condition $port $key]
-                    if {!$in_model && !$in_flat} {
-                        continue
-                    }
-                    if {$in_model != $in_flat} {
-                        fail "$port: [dict get $figure_names $figure] ($edge, $condition) [expr {$in_model ? "has a path through the model but none in the block" : "has a path in the block but none through the model"}]"
-                        incr over
-                        continue
-                    }
-                    incr arcs
-                    set liberty  [dict get $model $condition $port $key]
-                    set measured [dict get $flat $condition $port $key]
-                    set difference [expr {$liberty - $measured}]
-                    if {abs($difference) > $tolerance} {
-                        incr over
-                    }
-                    if {$worst eq "" || abs($difference) > abs([lindex $worst 3])} {
-                        set worst [list "$port $edge" $liberty $measured $difference]
-                    }
-                }
-            }
-            if {!$arcs && !$over} {
+set rows {}
+foreach {interface edge clock load patterns} $interfaces {
+    if {$interface eq "clocks"} {
+        continue
+    }
+    foreach figure {setup hold output output_early} {
+        set arcs 0
+        set over 0
+        set worst ""
+        foreach entry $flat_ports {
+            lassign $entry port direction
+            if {[interface_of $port] ne $interface} {
                 continue
             }
-            if {$worst eq ""} {
-                set worst {- - - -}
-            } else {
-                set worst [list [lindex $worst 0] {*}[lmap value [lrange $worst 1 end] {format %.1f $value}]]
+            foreach edge {rise fall} {
+                set key [list $figure $edge]
+                set in_model [dict exists $model $port $key]
+                set in_flat  [dict exists $flat $port $key]
+                if {!$in_model && !$in_flat} {
+                    continue
+                }
+                if {$in_model != $in_flat} {
+                    fail "$port: [dict get $figure_names $figure] ($edge) [expr {$in_model ? "has a path through the model but none in the block" : "has a path in the block but none through the model"}]"
+                    incr over
+                    continue
+                }
+                incr arcs
+                set liberty  [dict get $model $port $key]
+                set measured [dict get $flat $port $key]
+                set difference [expr {$liberty - $measured}]
+                if {abs($difference) > $tolerance} {
+                    incr over
+                }
+                if {$worst eq "" || abs($difference) > abs([lindex $worst 3])} {
+                    set worst [list "$port $edge" $liberty $measured $difference]
+                }
             }
-            lassign $worst label liberty measured difference
-            if {$over} {
-                fail "$corner $interface [dict get $figure_names $figure] $condition: $over of $arcs figures beyond $tolerance ps, largest $label $difference ps"
-            }
-            lappend rows [format "%-9s %-23s %5d   %-22s %9s %9s %9s %5d   %s" \
-                $interface [dict get $figure_names $figure] $arcs $label $liberty $measured $difference $over [expr {$over ? "FAIL" : "ok"}]]
         }
+        if {!$arcs && !$over} {
+            continue
+        }
+        if {$worst eq ""} {
+            set worst {- - - -}
+        } else {
+            set worst [list [lindex $worst 0] {*}[lmap value [lrange $worst 1 end] {format %.1f $value}]]
+        }
+        lassign $worst label liberty measured difference
+        if {$over} {
+            fail "$corner $interface [dict get $figure_names $figure]: $over of $arcs figures beyond $tolerance ps, largest $label $difference ps"
+        }
+        lappend rows [format "%-9s %-23s %5d   %-22s %9s %9s %9s %5d   %s" \
+            $interface [dict get $figure_names $figure] $arcs $label $liberty $measured $difference $over [expr {$over ? "FAIL" : "ok"}]]
     }
-    puts ""
-    puts "check-abstract: $corner, ofd_$corner.lib in a chip netlist against flat timing [dict get $conditions $condition], tolerance $tolerance ps"
-    puts [format "%-9s %-23s %5s   %-22s %9s %9s %9s %5s   %s" Interface Figure Paths "Largest difference at" "Liberty" Flat Diff Over Verdict]
-    puts [join $rows \n]
 }
+puts ""
+puts "check-abstract: $corner, the ofd_$corner models in a chip netlist against flat timing with the sign-off derates, tolerance $tolerance ps"
+puts [format "%-9s %-23s %5s   %-22s %9s %9s %9s %5s   %s" Interface Figure Paths "Largest difference at" "Liberty" Flat Diff Over Verdict]
+puts [join $rows \n]
 puts ""
 finish
