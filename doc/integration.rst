@@ -13,9 +13,10 @@ Under uniform flow a frame takes about 17,000 core_clk cycles (17 us) at
 LANES = 8.
 
 The outline was fixed at RTL freeze (Specification, section 14.1) and is listed
-below. The figures in these notes come from run release-2, the clean
-``make signoff`` of commit c7a931a (Run Record: Clean make signoff at the Head
-Commit), unless a row names another run. Figures that rest on the SRAM's typical-only view are marked as estimates.
+below. The figures in these notes come from run release-4, the clean
+``make signoff`` of release 1.0 at commit db9dab6 (Run Record: Release 1.0),
+whose layout equals that of run release-2 (Run Record: Clean make signoff at
+the Head Commit), unless a row names another run. Figures that rest on the SRAM's typical-only view are marked as estimates.
 
 =====================  ==============================
 Item                   Value
@@ -61,10 +62,10 @@ Item                           Figure                                           
 =============================  =====================================================  ===========
 SRAMs                          3 mW each, 24 mW per instance, assumed by the grid     limit
                                design and the drop analysis
-Power in the throughput run    77.3 mW, of which 47.4 mW SRAM (estimate)              release-2
-Idle standard-cell power       0.304 mW, 1.02% of full load (target at most 15%)      release-2
-Static drop inside the macro   1.41%, 9.8 mV, an estimate (target at most 3%)         release-2
-Vt mix                         86.0% RVT, 12.2% LVT, 1.8% SLVT (targets SLVT at       release-2
+Power in the throughput run    77.3 mW, of which 47.4 mW SRAM (estimate)              release-4
+Idle standard-cell power       0.304 mW, 1.02% of full load (target at most 15%)      release-4
+Static drop inside the macro   1.41%, 9.8 mV, an estimate (target at most 3%)         release-4
+Vt mix                         86.0% RVT, 12.2% LVT, 1.8% SLVT (targets SLVT at       release-4
                                most 28%, RVT at least 35%)
 =============================  =====================================================  ===========
 
@@ -258,7 +259,7 @@ views, the shifted load index and the interpolation between its points), and
 that no port, arc or path is missing on either side.
 
 The largest differences, Liberty less flat, are listed below (check-abstract on
-the views of commit VIEWS_COMMIT, made from the release-2 layout). A negative
+the views of release 1.0, run release-4). A negative
 figure in setup, hold or late clock-to-output, and a positive one in early
 clock-to-output, would be optimistic for the chip.
 

@@ -808,7 +808,7 @@ on the paths that need it, and cells with slack are swapped to RVT after routing
 
 The routed layout already meets the mix without a swap (86.0% RVT, 12.2% LVT
 and 1.8% SLVT of 52,929 cells in the own check of the release run,
-release-1.0), because synthesis maps to RVT first and repair added few SLVT
+release-4), because synthesis maps to RVT first and repair added few SLVT
 cells. No Vt swap stage is therefore run.
 
 17. Verification
@@ -952,6 +952,7 @@ that holds the placed design and the flow's settings to the floorplan and scan
 targets. ``make signoff`` rebuilds the macro from a clean
 checkout to GDS and runs the sign-off command and the project's own scripts.
 
-The design is signed off at commit c7a931a. Run release-2, ``make signoff``
-in a clean clone of that commit with an empty build folder, gave SIGNOFF PASS,
-and every own check passed.
+The design is signed off at release 1.0, commit db9dab6. Run release-4,
+``make signoff`` in a clean clone of that commit with an empty build folder,
+gave SIGNOFF PASS, every own check passed, and the release run of the sign-off
+command on the same build gave SIGNOFF PASS with nothing pending.

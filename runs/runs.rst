@@ -10,9 +10,9 @@ Rows that reached sign-off give the sign-off command's figures, with hold as
 the worst over both modes and all corners, DRC as its DRC count and area as
 its cell area.
 
-=========  =========  ============  ==========  =========  ========  ==========  =====  ===========  ===============================
+=========  =========  ============  ==========  =========  ========  ==========  =====  ===========  ===================================
 Run        Commit     Stage         WNS (ps)    TNS (ps)   Hold      Overflow    DRC    Area (um2)   Record
-=========  =========  ============  ==========  =========  ========  ==========  =====  ===========  ===============================
+=========  =========  ============  ==========  =========  ========  ==========  =====  ===========  ===================================
 trial-4    f71b39c    placement     +32.5       0          -         0           -      4,727        trial-lanes.rst
 trial-8    f71b39c    placement     +29.1       0          -         0           -      7,166        trial-lanes.rst
 place-1    adcd72c    placement     +16.8       0          -         0           -      7,186        place-density.rst
@@ -26,12 +26,14 @@ pass-3     (2)        sign-off      +20.5       0          +9.3      0          
 release-1  8722ce7    sign-off      +16.6       0          -1.5      0           0      8,085        release-1.rst
 release-1  6bc8232    sign-off      +20.5       0          +9.3      0           0      8,104        release-1.rst
 release-2  c7a931a    sign-off      +20.5       0          +9.3      0           0      8,104        release-2.rst
-rel-1.0    9363984    sign-off      +20.5       0          +9.3      0           0      8,104        release-1.0.rst
+rel-1.0    9363984    sign-off      +20.5       0          +9.3      0           0      8,104        release-1.0-rc1.rst
+release-3  cc62e39    routing       -           -          -         -           -      -            release-1.0.rst
+release-4  db9dab6    sign-off      +20.5       0          +9.3      0           0      8,104        release-1.0.rst
 cts-ch-a   (3)        clock tree    -           -          -         -           -      -            cts-channels.rst
 cts-ch-b   704d596    clock tree    +8.0        0          +14.1     -           -      -            cts-channels.rst
 cts-ch-b   704d596    global route  +3.8        0          +9.9      0           -      -            cts-channels.rst
 cts-ch-b   704d596    detail route  +4.0        0          +3.2      -           0      -            cts-channels.rst
-=========  =========  ============  ==========  =========  ========  ==========  =====  ===========  ===============================
+=========  =========  ============  ==========  =========  ========  ==========  =====  ===========  ===================================
 
 (1) The commit that adds ``flow/cts.tcl`` and ``flow/route.tcl``.
 

@@ -17,49 +17,46 @@ stand in four mirrored pairs along the south edge, with the bank registers of th
 channels between each pair, and the register port and clocks enter on the north edge. A view of the
 routed metal is in `doc/layout.png`.
 
-**The design is signed off at commit c7a931a.** Run release-2, `make signoff` in a clean clone of
-that commit with an empty build folder, gave SIGNOFF PASS with 29 checks passed, and every own
-check passed. **Release 1.0 is commit 9363984**, which adds the committed abstracts, the SRAM-enable
-checks of the bench and the later documents. Its run, release-1.0, took the release-2 build to that
-commit, where `make backend` rebuilt only the views, and gave SIGNOFF PASS with 30 checks passed
-and every own check passed (`runs/release-1.0.rst`). A clean `make signoff` of 9363984 from an
-empty build is still owed. Since then the Liberty views carry the sign-off derates and an early
-view for each corner, the abstract check passes, and `signoff/pending` is empty.
+**Release 1.0 is commit db9dab6, and it is signed off.** Run release-4, `make signoff` in a clean
+clone of that commit with an empty build folder, gave SIGNOFF PASS with 30 checks passed, every own
+check passed, and `signoff run --release` on the same build gave SIGNOFF PASS as well, with
+`signoff/pending` empty (`runs/release-1.0.rst`). Its layout repeats that of run release-2, the
+clean run of commit c7a931a, stage report for stage report. Release 1.0 hands over late and early
+Liberty views at SS and FF that carry the sign-off derates.
 
 ## Targets and results
 
-Every figure comes from the run named in its row, and `runs/runs.rst` lists the runs. release-2 is
-`make signoff` in a clean clone of commit c7a931a (`runs/release-2.rst`), and release-1.0 is the
-sign-off run and own checks of the release commit 9363984 on that build (`runs/release-1.0.rst`),
-whose layout figures equal release-2's. The SRAM has a
-typical-only Liberty view, derated by 10%, so every timing, power and IR-drop figure that involves an
-SRAM is an estimate.
+Every figure comes from the run named in its row, and `runs/runs.rst` lists the runs. release-4 is
+`make signoff` in a clean clone of the release commit db9dab6 (`runs/release-1.0.rst`), and its
+layout figures equal those of release-2 (`runs/release-2.rst`), whose worst paths and clock tree
+are analysed there. The SRAM has a typical-only Liberty view, derated by 10%, so every timing,
+power and IR-drop figure that involves an SRAM is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; 30 with the committed views | release-2; release-1.0 |
-| Bit-exact against the reference model | every egress beat | 12 of 12 listed bench runs and the further run on RTL, with the SRAM-enable checks; gate-level check 24 of 24 items on the synthesized and final netlists | release-1.0 |
-| Step period, uniform flow | step_cycles x lanes / 16384 <= 1.01 | 2060 cycles x 8 / 16384 = 1.006 | release-2 |
-| Latency, first-patch windows | <= 18 cycles | 16 cycles | release-2 |
-| Line and branch coverage | >= 90% | 99.5% lines, 99.5% branches | release-1.0 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | release-1.0 |
-| Placed cells | about 50,000 | 52,929 (logic 42,115 at synthesis) | release-2 |
-| Starting utilization | 52% | 51.82% (54.96% routed) | place-1; release-2 |
-| Outline | 1.25:1, frozen | die 214.974 x 172.800 um, core 210.654 x 168.480 um | release-2 |
-| Setup, func, SS / TT / FF | >= 0 | +20.5 / +175.0 / +244.2 ps | release-2 |
-| Hold, func, SS / TT / FF | >= 0 | +35.4 / +21.0 / +9.3 ps | release-2 |
-| Setup and hold, shift | >= 0 | setup +4.46 ns at SS, hold +9.3 ps at FF | release-2 |
-| Slew, capacitance, clock-pin slew | kit limits, 60 ps at clock pins | 0 pins over, worst clock pin 38.3 ps | release-2 |
-| Clock skew, port skew | sign-off limits | 132.0 ps, 23.6 ps | release-2 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; --release SIGNOFF PASS | release-4 |
+| Bit-exact against the reference model | every egress beat | 12 of 12 listed bench runs and the further run on RTL, with the SRAM-enable checks; gate-level check 24 of 24 items on the synthesized and final netlists | release-4 |
+| Step period, uniform flow | step_cycles x lanes / 16384 <= 1.01 | 2060 cycles x 8 / 16384 = 1.006 | release-4 |
+| Latency, first-patch windows | <= 18 cycles | 16 cycles | release-4 |
+| Line and branch coverage | >= 90% | 99.5% lines, 99.5% branches | release-4 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | release-4 |
+| Placed cells | about 50,000 | 52,929 (logic 42,115 at synthesis) | release-4 |
+| Starting utilization | 52% | 51.82% (54.96% routed) | place-1; release-4 |
+| Outline | 1.25:1, frozen | die 214.974 x 172.800 um, core 210.654 x 168.480 um | release-4 |
+| Setup, func, SS / TT / FF | >= 0 | +20.5 / +175.0 / +244.2 ps | release-4 |
+| Hold, func, SS / TT / FF | >= 0 | +35.4 / +21.0 / +9.3 ps | release-4 |
+| Setup and hold, shift | >= 0 | setup +4.46 ns at SS, hold +9.3 ps at FF | release-4 |
+| Slew, capacitance, clock-pin slew | kit limits, 60 ps at clock pins | 0 pins over, worst clock pin 38.3 ps | release-4 |
+| Clock skew, port skew | sign-off limits | 132.0 ps, 23.6 ps | release-4 |
 | Insertion delay, core_clk SS / TT / FF | - | 297.4 / 229.5 / 194.6 ps | release-2, `scripts/clock_report.tcl` |
-| Routing M1 to M7, DRC | 0 violations | 0 router violations, 0 DRC beyond a stock block's rules | release-2 |
-| Static IR drop | <= 3% per rail, 3 mW per SRAM | 1.41% (9.8 mV) | release-2 |
-| Power, throughput run | - | 77.3 mW, of which 47.4 mW SRAM (estimate) | release-2 |
-| Idle standard-cell power | <= 15% of full load | 0.304 mW against 29.863 mW, 1.02% | release-2, `scripts/idle_power.sh` |
-| Vt mix | SLVT <= 28%, RVT >= 35% | 1.8% SLVT, 86.0% RVT, 12.2% LVT of 52,929 cells, without a swap stage | release-1.0, `scripts/vt_mix.tcl` |
-| Scan shift | every chain | 9 of 9 chains shift | release-2, `scripts/scan_shift.sh` |
-| Control outputs after reset | known | known on RTL and netlist | release-2, `scripts/xcheck.sh` |
-| Abstracts against the routed block | LEF exact, Liberty within 2 ps | LEF pass; Liberty within 0.05 ps at both corners | release-2 layout, `scripts/check_abstract.tcl` |
+| Routing M1 to M7, DRC | 0 violations | 0 router violations, 0 DRC beyond a stock block's rules | release-4 |
+| Static IR drop | <= 3% per rail, 3 mW per SRAM | 1.41% (9.8 mV) | release-4 |
+| Power, throughput run | - | 77.3 mW, of which 47.4 mW SRAM (estimate) | release-4 |
+| Idle standard-cell power | <= 15% of full load | 0.304 mW against 29.863 mW, 1.02% | release-4, `scripts/idle_power.sh` |
+| Vt mix | SLVT <= 28%, RVT >= 35% | 1.8% SLVT, 86.0% RVT, 12.2% LVT of 52,929 cells, without a swap stage | release-4, `scripts/vt_mix.tcl` |
+| Scan shift | every chain | 9 of 9 chains shift | release-4, `scripts/scan_shift.sh` |
+| Control outputs after reset | known | known on RTL and netlist | release-4, `scripts/xcheck.sh` |
+| Abstracts against the routed block | LEF exact, Liberty within 2 ps | LEF pass; Liberty within 0.05 ps at both corners | release-4, `scripts/check_abstract.tcl` |
 
 ## Status
 
@@ -72,19 +69,20 @@ Closed:
   self-checking testbench with its twelve runs, one further run and the SRAM-enable checks.
 - Constraints for `func` and `shift`, and the flow from synthesis to GDS and the hand-off views
   (`make backend`), with the LEF and the four Liberty views committed in `views/`.
-- Sign-off: the clean run release-2 at commit c7a931a (above). It repeated pass-3 exactly, stage
-  report for stage report, so the ECO refactoring of commit 19a7bda changed nothing.
-- Release 1.0 at commit 9363984: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of the
-  release-1.0 build, with sizes and sha256 sums in `runs/release-1.0.rst`.
+- Sign-off: release 1.0 at commit db9dab6, run release-4 (above), with `signoff run --release`.
+  The earlier clean run release-2 at commit c7a931a gave the same layout.
+- Hand-off: GDS, LEF, late and early Liberty at SS and FF, netlist, SPEF and SDC of the release-4
+  build, with sizes and sha256 sums in `runs/release-1.0.rst`. The abstract check passes.
 - The worst paths and the setup margin are analysed in `runs/release-2.rst`, section 4 and 5.
 
 Open:
-- A clean `make signoff` of the head from an empty build folder, and `signoff run --release` on
-  that build. Release-1.0 reused the release-2 build, with only the views rebuilt.
 - The channel clock branches and checked repair rounds of `runs/cts-channels.rst` improve skew
   (126.1 against 161.9 ps at SS after detailed routing), clock-pin slew, hold at FF and the channel
   nets, but leave setup at SS 12.7 ps lower before the ECO rounds, which were not run on them. They
   are not adopted and stay on the branch `cts-channels`.
+- The Liberty views take their values from flat timing of the block, which the abstract check
+  also reads, so the check shows that a chip's timer reads the views as written rather than
+  characterizing them independently. No chip-level timing against the views has been run.
 - Timing margins are small and partly estimates: setup +20.5 ps at SS and hold +9.3 ps at FF, and
   every path through an SRAM rests on its typical-only view.
 - Mutant survivors that no test at the ports can catch: `u_ingress.slot1_tag[14]` stuck at 1,
@@ -103,7 +101,7 @@ Open:
 
 ## Use
 
-The tools needed are the `signoff` command (the project's sign-off), OpenROAD with
+The tools needed are the `signoff` command (the project's sign-off), OpenROAD and OpenSTA with
 OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform, Yosys, Verilator, Icarus Verilog,
 KLayout and Python 3.
 
