@@ -50,10 +50,22 @@ now measured again at seven loads under the sign-off derates.
 ===========
 
 The sign-off run gave SIGNOFF PASS with 30 checks passed, and frozen, antenna,
-levels and faults not applicable. The release run gave SIGNOFF PASS with the same 30 checks passed, in 12 minutes 48 seconds with 8.8 GB of peak memory. The
+levels and faults not applicable. The release run gave SIGNOFF PASS with the
+same 30 checks passed, in 12 minutes 48 seconds with 8.8 GB of peak memory. The
 rebuilt check passed 5 of 5: the committed LEF and the four Liberty views equal
 the ones that this build made. The record check passed 23 of 23 figures and
-the goals check 4 of 4.
+the goals check 4 of 4. Some lines of the release run
+(``signoff run signoff/ofd.toml --release``) are listed below::
+
+    PASS  rebuilt      5 of 5 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 120 s
+    PASS  lvs          7 of 7 items passed, 171 s
+    PASS  ir           2 of 2 items passed, 552 s
+    PASS  drc          3 of 3 items passed, 710 s
+    PASS  mutants      2 of 2 items passed, 765 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS ofd: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Every stage report equals release-2's (``runs/release-2.rst``): the placement,
 tree, route, first ECO and second ECO summaries compare equal, the netlist of
