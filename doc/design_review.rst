@@ -11,6 +11,9 @@ step by step, recomputed its budgets and reported only faults that they could
 show, each with its failing case. Every finding was checked against the plan,
 and the plan was fixed. The table below was made before design work began. Rows DR-8
 to DR-10 come from a second reading of the plan and were fixed in the same way.
+Rows DR-11 to DR-17 come from one reading of the release 1.1 plan (clock tree
+and hold recovery), made with the requirements, the plan and the run records of
+release 1.0.
 
 2. Findings
 ===========
@@ -130,3 +133,72 @@ are named by their plusargs.
        framing error was not defined, so the error could be lost.
      - The error wins, and the bit stays 1.
      - ``+test=framing``
+   * - DR-11
+     - High
+     - Release 1.1 was to be accepted only with no sign-off slack below 1.0's.
+       The channel branches fail that rule by design, since lower skew takes
+       hold slack at SS (+19.5 ps against +35.4 ps after detailed routing in
+       run cts-channels) that no ECO round gives back. Hold at FF (+9.3 ps) is
+       only the last ECO margin less the reroute.
+     - Floors with reasons. Setup in func at SS stays at +20.5 ps or more, hold
+       at FF at +5 ps or more in func and shift, and every other slack is held
+       to the sign-off check. Hold buffers, placed cells, cell area, core_clk
+       skew at SS and standard-cell power in the throughput run must all fall.
+     - The clean release 1.1 run and its before-and-after table against
+       release-4 (``runs/release-1.1.rst``).
+   * - DR-12
+     - High
+     - Setup repair stopped at zero slack. Release 1.0's +20.5 ps came from
+       routing (+2.7 ps at global route, +16.7 ps routed). With the channel
+       branches routing added nothing (+3.8 ps and +4.0 ps), so the margin
+       would end near +4 ps.
+     - Setup repair after the tree and on global routes keeps 20 ps in hand.
+     - Global-route and detailed-route figures of every 1.1 run in ``runs/``.
+   * - DR-13
+     - High
+     - A route-stage hold margin taken from 1.0's correlation would be about
+       27 ps (+10.0 ps estimated against -16.9 ps extracted at FF), which
+       costs buffers, while the channel-branch trial showed a gap of 6.7 ps.
+       How 1.0's 6,016 hold buffers divide by endpoint class had never been
+       counted.
+     - Count 1.0's buffers by class and stage first. Measure estimated against
+       extracted hold slack by class on the 1.1 layout, and set the margins
+       from that, with no saving credited in advance.
+     - Hold-buffer count by class and stage for 1.0 (``runs/hold-buffers-1.0.rst``)
+       and for 1.1 in its run record.
+   * - DR-14
+     - High
+     - Re-stitching by clock leaf kept only chain membership, length and
+       domain. A channel register on its own branch, 68.5 ps after the mean at
+       SS, could end a chain against the 50 ps port-skew check of the scan
+       ports, and synchronizer pairs could be split.
+     - Chain ends are chosen by measured arrival, within 23.6 ps of the mean,
+       near the north test pins and never in a channel. Synchronizer pairs stay
+       units. Leaves follow each other by position or by falling arrival.
+     - Sign-off clock, port-skew and crossings checks, and the scan shift
+       simulation.
+   * - DR-15
+     - Medium
+     - After re-stitching, the scan shift check would read the old chain order,
+       and the new SI wires would reach hold repair unrepaired.
+     - The chain list is written again at re-stitch. Slew is repaired on the
+       new SI wires with the shift paths open, and hold repair runs after it.
+     - Scan shift simulation on the re-stitched netlist with the rewritten
+       chain list.
+   * - DR-16
+     - Medium
+     - The channel-branch code of run cts-channels was not in the repository,
+       its global route ran at 3 threads against the pinned 8, and its repair
+       "until no miss is left" had no bound while clock nets kept misses.
+     - The code is written again on main and run first at 8 threads. Repair
+       on global routes runs at most three rounds, and the stage then fails
+       with the list of what is left.
+     - The first 1.1 run record at global route.
+   * - DR-17
+     - Medium
+     - The mean insertion delay moves with the new tree (+5.6 ps at SS in the
+       trial), and the chip balances against it. The committed views and the
+       recorded sign-off figures would then fail the rebuilt and record checks.
+     - Views, the latency table of both instances and the recorded figures are
+       issued again.
+     - The rebuilt and record checks of the release 1.1 run.
