@@ -158,6 +158,7 @@ own-checks:
 	scripts/xcheck.sh
 	scripts/xcheck.sh $(BUILD)/views/ofd.v
 	scripts/scan_shift.sh $(BUILD)/views/ofd.v $(BUILD)/scan_chains.txt
+	scripts/check_chain_order.py $(BUILD)/views/ofd.v $(BUILD)/scan_chains.txt
 	$(OPENROAD) -db $(BUILD)/final/ofd.odb scripts/vt_mix.tcl
 	scripts/idle_power.sh $(BUILD)/views/ofd.v $(BUILD)/views/ofd_SS.spef
 	scripts/check_abstract.sh $(BUILD)/views $(BUILD)/final $(BUILD)/2_floorplan.odb
