@@ -399,6 +399,14 @@ The two clocks are asynchronous to each other. In scan shift both are driven at
 100 MHz from their own ports. The gated clock comes from one clock gate at the
 root of core_clk (section 11).
 
+The core_clk tree is built below the root gate from SLVT buffers, with SLVT
+clock gates. Each of the four channels between the SRAMs of a pair has a
+branch of its own. A BUFx12f at the channel top drives the channel's registers
+on the gated clock, and every clock gate whose registers all lie in the channel
+stands at the channel top, so that its branch runs down the channel. Each SRAM
+is clocked from the level above the leaf buffer nearest its clock pin, about
+one buffer ahead of the registers beside it.
+
 9.2 Reset synchronization
 -------------------------
 
@@ -580,7 +588,12 @@ typical Liberty views leaves the ratio unchanged.
 
 Full scan replaces every flop with an SDFH scan flop. Nine chains are stitched in
 placement order after placement, as listed below, and chains 0 to 7 are balanced
-in length.
+in length. Once the clock tree is built, each chain is stitched again with the
+same flops in clock-leaf order. Flops on one leaf buffer follow each other, and
+the leaves are toured so that an SI path from one leaf to the next launches no
+earlier than it captures wherever no long detour results. Each chain starts and
+ends on a single flop whose clock arrives within 23.6 ps of the mean arrival at
+SS and FF, near the test pins on the north edge and outside the SRAM channels.
 
 =========  ===========  ==========================================================
 Chains     Clock        Flops
@@ -589,8 +602,8 @@ Chains     Clock        Flops
 8          reg_clk      Every reg_clk flop of the register side
 =========  ===========  ==========================================================
 
-No chain crosses a clock domain, and no chain ends on the first stage of a
-synchronizer. The scan ports scan_en, scan_in[8:0] and scan_out[8:0] are declared
+No chain crosses a clock domain, each synchronizer's first stage is followed in
+its chain by its own second stage, and no chain ends on either stage. The scan ports scan_en, scan_in[8:0] and scan_out[8:0] are declared
 in the RTL, with the outputs tied low until stitching. Mode func holds scan_en at
 0. Mode shift holds it at 1, with both clocks at 100 MHz, and every clock gate
 then passes its clock.
@@ -887,6 +900,8 @@ Check                                Pass condition
 ===================================  ========================================================================
 Scan shift simulation                A pattern shifted through each of the nine chains on the stitched
                                      netlist in mode shift arrives intact at its scan_out
+Scan chain order                     Each chain traced in the final netlist equals the chain list, flop
+                                     by flop
 Four-state simulation (Icarus)       No control output is unknown after reset
 Clock-pin slew                       Not run, because the constraints set no clock-path slew limit. The
                                      sign-off command holds every register clock pin to 60 ps
@@ -921,12 +936,17 @@ Scan replacement       Every flop swapped for its scan flop
 Power grid             The layers of section 15
 Placement              Global and detailed placement, timing repair
 Scan stitching         Nine chains by placement order
-Clock tree             Tree below the root gate, constraints read again, timing repair
-Routing                Global and detailed routing, antenna repair
+Clock tree             Clock gates by region, channel branches, tree below the root gate
+Scan re-stitching      Chains in clock-leaf order, chain list written again, SI slew repair
+Tree repair            Constraints read again, setup repair with 20 ps in hand, hold repair
+Global routing         Routing, slew and capacitance repair in at most three rounds, setup
+                       with 20 ps in hand, hold repair
+Detailed routing       Decap and fill, detailed routing, extraction
 ECO                    Two rounds on the routed layout, each from extracted parasitics. The first
-                       buffers slow register clock pins and repairs slew, setup and hold; the
-                       second splits the nets whose extracted slew still exceeds 280 ps and
-                       repairs hold with a 10 ps margin
+                       buffers slow register clock pins and repairs slew, setup with 20 ps in
+                       hand and hold; the second splits the nets whose extracted slew still
+                       exceeds 280 ps and repairs setup with 20 ps in hand and hold with a
+                       10 ps margin
 Fill and views         Fill, GDS, LEF, late and early Liberty at SS and FF with the
                        sign-off derates, netlist, SPEF. The LEF and the four Liberty
                        views are also committed in ``views/``, and the sign-off run

@@ -7,11 +7,16 @@
 # ---------------------------------------------------------------- stage inputs
 
 STITCH_INPUTS = flow/stitch.tcl $(FLOW_COMMON) $(STAMPS)/place.sha
-CTS_INPUTS    = flow/cts.tcl flow/corners.tcl flow/summary.tcl flow/modes.tcl flow/parasitics.tcl \
+TREE_INPUTS   = flow/cts.tcl flow/corners.tcl flow/summary.tcl flow/modes.tcl flow/parasitics.tcl \
                 $(FLOW_COMMON) $(CONSTRAINTS) $(STAMPS)/stitch.sha
-ROUTE_INPUTS  = flow/route.tcl flow/corners.tcl flow/summary.tcl flow/modes.tcl flow/parasitics.tcl \
+RESTITCH_INPUTS = flow/restitch.tcl flow/corners.tcl flow/modes.tcl flow/parasitics.tcl \
+                $(FLOW_COMMON) $(CONSTRAINTS) $(STAMPS)/tree.sha
+CTS_INPUTS    = flow/cts_repair.tcl flow/hold_classes.tcl flow/corners.tcl flow/summary.tcl flow/modes.tcl flow/parasitics.tcl \
+                $(FLOW_COMMON) $(CONSTRAINTS) $(STAMPS)/restitch.sha
+GROUTE_INPUTS = flow/groute.tcl flow/hold_classes.tcl flow/corners.tcl flow/summary.tcl flow/modes.tcl flow/parasitics.tcl \
                 $(FLOW_COMMON) $(CONSTRAINTS) $(STAMPS)/cts.sha
-ECO_INPUTS    = flow/eco.tcl flow/corners.tcl flow/summary.tcl flow/modes.tcl flow/parasitics.tcl \
+ROUTE_INPUTS  = flow/route.tcl $(FLOW_COMMON) $(STAMPS)/groute.sha
+ECO_INPUTS    = flow/eco.tcl flow/eco_steps.tcl flow/hold_classes.tcl flow/corners.tcl flow/summary.tcl flow/modes.tcl flow/parasitics.tcl \
                 $(FLOW_COMMON) $(CONSTRAINTS) $(STAMPS)/route.sha
 ECO_NETS_INPUTS = flow/eco_nets.tcl flow/eco_steps.tcl flow/extract.tcl flow/corners.tcl flow/summary.tcl \
                 flow/modes.tcl flow/parasitics.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(STAMPS)/eco.sha
@@ -20,7 +25,10 @@ VIEWS_INPUTS  = flow/views.tcl flow/model_ocv.tcl flow/signoff_derates.tcl flow/
                 $(CONSTRAINTS) $(STAMPS)/finish.sha
 
 $(STAMPS)/stitch.sha: $(STITCH_INPUTS) FORCE ; $(call stamp)
+$(STAMPS)/tree.sha:   $(TREE_INPUTS) FORCE   ; $(call stamp)
+$(STAMPS)/restitch.sha: $(RESTITCH_INPUTS) FORCE ; $(call stamp)
 $(STAMPS)/cts.sha:    $(CTS_INPUTS) FORCE    ; $(call stamp)
+$(STAMPS)/groute.sha: $(GROUTE_INPUTS) FORCE ; $(call stamp)
 $(STAMPS)/route.sha:  $(ROUTE_INPUTS) FORCE  ; $(call stamp)
 $(STAMPS)/eco.sha:    $(ECO_INPUTS) FORCE    ; $(call stamp)
 $(STAMPS)/eco_nets.sha: $(ECO_NETS_INPUTS) FORCE ; $(call stamp)
@@ -32,21 +40,33 @@ $(STAMPS)/views.sha:  $(VIEWS_INPUTS) FORCE  ; $(call stamp)
 $(BUILD)/5_1_stitch.odb: $(STAMPS)/stitch.sha | $(BUILD)/4_place.odb
 	$(call run,5_1_stitch,$(OPENROAD) flow/stitch.tcl)
 
-$(BUILD)/5_2_cts.odb: $(STAMPS)/cts.sha | $(BUILD)/5_1_stitch.odb
-	$(call run,5_2_cts,$(OPENROAD) flow/cts.tcl)
+$(BUILD)/5_2_tree.odb: $(STAMPS)/tree.sha | $(BUILD)/5_1_stitch.odb
+	$(call run,5_2_tree,$(OPENROAD) flow/cts.tcl)
+
+# The chains are stitched again by clock leaf, and the list is rewritten.
+$(BUILD)/5_2_restitch.odb: $(STAMPS)/restitch.sha | $(BUILD)/5_2_tree.odb
+	$(call run,5_2_restitch,$(OPENROAD) flow/restitch.tcl)
+
+$(BUILD)/5_2_cts.odb: $(STAMPS)/cts.sha | $(BUILD)/5_2_restitch.odb
+	$(call run,5_2_cts,$(OPENROAD) flow/cts_repair.tcl)
 	@cat $(BUILD)/reports/cts_summary.txt | grep '^cts_repaired:'
 
-.PHONY: stitch cts
+.PHONY: stitch tree restitch cts
 stitch: $(BUILD)/5_1_stitch.odb
+tree: $(BUILD)/5_2_tree.odb
+restitch: $(BUILD)/5_2_restitch.odb
 cts: $(BUILD)/5_2_cts.odb
 
 # ---------------------------------------------------------------- routing
 
-# One session routes globally and in detail, and writes both databases and
-# the routed parasitics that the ECO reads.
-$(BUILD)/6_2_route.odb: $(STAMPS)/route.sha | $(BUILD)/5_2_cts.odb
-	$(call run,6_route,$(OPENROAD) flow/route.tcl)
+# The global route stage writes its routes into the database, which the
+# detailed route reads, and the routed parasitics that the ECO reads.
+$(BUILD)/6_1_groute.odb: $(STAMPS)/groute.sha | $(BUILD)/5_2_cts.odb
+	$(call run,6_1_groute,$(OPENROAD) flow/groute.tcl)
 	@grep '^groute_repaired:' $(BUILD)/reports/route_summary.txt
+
+$(BUILD)/6_2_route.odb: $(STAMPS)/route.sha | $(BUILD)/6_1_groute.odb
+	$(call run,6_2_route,$(OPENROAD) flow/route.tcl)
 
 $(BUILD)/6_3_eco.odb: $(STAMPS)/eco.sha | $(BUILD)/6_2_route.odb
 	$(call run,6_3_eco,$(OPENROAD) flow/eco.tcl)
@@ -56,7 +76,8 @@ $(BUILD)/6_4_eco_nets.odb: $(STAMPS)/eco_nets.sha | $(BUILD)/6_3_eco.odb
 	$(call run,6_4_extract,STAGE=6_3_eco $(OPENROAD) flow/extract.tcl)
 	$(call run,6_4_eco_nets,ECO_IN=6_3_eco ECO_OUT=6_4_eco_nets $(OPENROAD) flow/eco_nets.tcl)
 
-.PHONY: route eco eco-nets
+.PHONY: groute route eco eco-nets
+groute: $(BUILD)/6_1_groute.odb
 route: $(BUILD)/6_2_route.odb
 eco: $(BUILD)/6_3_eco.odb
 eco-nets: $(BUILD)/6_4_eco_nets.odb

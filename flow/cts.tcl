@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# cts.tcl: clock tree and timing repair at both corners
+# cts.tcl: clock tree with channel branches
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -111,6 +111,113 @@ foreach gate [$block getInsts] {
 }
 puts "cts: $clones clock gates cloned by region"
 
+# ---------------------------------------------------------------- channel branches
+
+# The bank registers sit in the 12 um channel between the two SRAMs of a
+# pair. Left to the builder, one gate-tree net fed leaf buffers deep in two
+# channels and 350 ps came out at its far end after global routing. Each
+# channel therefore gets a branch of its own from its top: the root net's
+# registers there hang on a BUFx12f at the channel top, and every clock
+# gate whose registers all lie in the channel moves to the top, so that its
+# own branch runs down the channel. The gates stay on the root net, since
+# one level deeper the builder's balancing added 138 delay buffers.
+set dbu [$block getDbUnitsPerMicron]
+set macro_edges [lsort -integer -index 0 [lmap box $sram_boxes { list [$box xMin] [$box xMax] }]]
+set channels {}
+foreach left [lrange $macro_edges 0 end-1] right [lrange $macro_edges 1 end] {
+    set gap [expr {[lindex $right 0] - [lindex $left 1]}]
+    if {$gap > $sram_channel * $dbu / 2} {
+        lappend channels [list [lindex $left 1] [lindex $right 0]]
+    }
+}
+if {[llength $channels] != 4} {
+    error "cts: [llength $channels] channels between SRAM pairs found, 4 expected"
+}
+
+proc channel_of {inst} {
+    global channels band_top
+    lassign [center $inst] x y
+    if {$y >= $band_top} {
+        return -1
+    }
+    set index 0
+    foreach channel $channels {
+        lassign $channel x0 x1
+        if {$x > $x0 && $x < $x1} {
+            return $index
+        }
+        incr index
+    }
+    return -1
+}
+
+set root_gate [$block findInst u_clock_ctrl.u_root_gate.u_icg]
+set root_net  [[$root_gate findITerm GCLK] getNet]
+set channel_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set channel_gates {}
+set index 0
+foreach channel $channels {
+    lassign $channel x0 x1
+    set top_x [expr {($x0 + $x1) / 2}]
+    set top_y [expr {$band_top + round($sram_halo_y * $dbu)}]
+
+    set registers {}
+    foreach iterm [$root_net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]] && [channel_of $inst] == $index} {
+            lappend registers $iterm
+        }
+    }
+    set buffer [odb::dbInst_create $block $channel_master channel_clock_buffer_$index]
+    set net    [odb::dbNet_create $block channel_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm Y] connect $net
+    foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $buffer setLocation [expr {$top_x - [$channel_master getWidth] / 2}] $top_y
+    $buffer setPlacementStatus PLACED
+
+    set gates {}
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]] || $gate eq $root_gate} {
+            continue
+        }
+        set inside 1
+        set loads 0
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                incr loads
+                if {[channel_of [$iterm getInst]] != $index} {
+                    set inside 0
+                }
+            }
+        }
+        if {$inside && $loads} {
+            lappend gates $gate
+            lappend channel_gates $gate
+        }
+    }
+
+    # Stacked on one point, the legalizer pushed such gates up to 23 um down
+    # the channel. They are laid out in a small grid in the band instead.
+    set column_pitch [expr {2 * $dbu}]
+    set row_pitch    [expr {round(0.54 * $dbu)}]
+    set slot 0
+    foreach gate $gates {
+        set x [expr {$top_x + round(($slot % 6 - 2.5) * $column_pitch)}]
+        set y [expr {$top_y + ($slot / 6) * $row_pitch}]
+        $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] $y
+        $gate setPlacementStatus PLACED
+        incr slot
+    }
+    puts "cts: channel $index, [llength $registers] root-net registers on [$buffer getName],\
+        [llength $gates] clock gates moved to its top"
+    incr index
+}
+
 # The gates come from synthesis in RVT, whose delay grows from FF to SS
 # faster than that of the SLVT tree buffers, so a tree balanced at one
 # corner drifts at the other and hold repair pays for it. SLVT gates of the
@@ -144,10 +251,20 @@ set_wire_rc -clock -layer M5
 # builder's estimate (one branch came out 210 ps late), so those nets get
 # a buffer every 30 um. The builder's dummy loads are left out, since with
 # two corners loaded it finds no layout for them (CTS-0118).
+#
+# The builder moves each clock gate to the centre of its registers, which
+# would take the channel gates back down the channels. They are held in
+# place while it runs.
+foreach gate $channel_gates {
+    $gate setPlacementStatus FIRM
+}
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_SL \
     -sink_clustering_enable -sink_clustering_max_diameter 20 -distance_between_buffers 30 \
     -repair_clock_nets -dont_use_dummy_load
+foreach gate $channel_gates {
+    $gate setPlacementStatus PLACED
+}
 
 # ---------------------------------------------------------------- constraints on the built tree
 
@@ -313,7 +430,7 @@ proc free_offset {} {
 }
 
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [channel_of $inst] < 0} {
         lassign [clock_path [[$inst findITerm CLK] getNet]] gates chain
         if {$gates == 1} {
             set direct_chain $chain
@@ -329,33 +446,8 @@ set offset [trim_chain $wake_chain free_offset]
 puts [format "cts: free-running branch %.1f ps from the mean arrival at SS" $offset]
 report_stage_summary cts_tree $reports/cts_summary.txt
 
-# ---------------------------------------------------------------- timing repair
-
-# Setup is repaired in the functional mode. For hold, scan_en is left free,
-# so that the shift paths through SI are repaired along with the functional
-# ones. Sign-off then holds scan_en in each mode.
-# The SRAM's own 50 ps hold at its inputs rests on a typical view, so every
-# hold check keeps a margin. The kit's delay cells (HB*xp67) are barred
-# with the other fractional drives, but hold repair may use them: they
-# take less than half the buffers that BUFx2 alone would.
-set hold_margin 15
-repair_timing -setup -repair_tns 100 -max_passes 10
-open_shift_paths
-unset_dont_use [get_lib_cells {HB*_ASAP7*}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
-set_dont_use [get_lib_cells {HB*_ASAP7*}]
-close_shift_paths
-repair_timing -setup -repair_tns 100 -max_passes 5
-detailed_placement
 check_placement -verbose
 global_connect
+report_cell_usage -file $reports/cts_tree_cells.txt
 
-# ---------------------------------------------------------------- reports
-
-estimate_parasitics -placement
-report_stage_summary cts_repaired $reports/cts_summary.txt
-report_checks -path_delay max -group_path_count 10 -format summary -digits 1 > $reports/cts_worst_paths.txt
-report_checks -path_delay min -group_path_count 10 -format summary -digits 1 >> $reports/cts_worst_paths.txt
-report_cell_usage -file $reports/cts_cells.txt
-
-write_db $build_dir/5_2_cts.odb
+write_db $build_dir/5_2_tree.odb

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] summary.tcl]
 source [file join [file dirname [info script]] modes.tcl]
 source [file join [file dirname [info script]] eco_steps.tcl]
+source [file join [file dirname [info script]] hold_classes.tcl]
 set_thread_count 8
 
 read_db $build_dir/6_2_route.odb
@@ -25,6 +26,7 @@ set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
 eco_read_parasitics $build_dir/6_2_route.spef
 report_stage_summary eco_before $reports/eco_summary.txt
+write_hold_classes $reports/hold_classes_route.txt
 
 # ---------------------------------------------------------------- violations
 
@@ -39,10 +41,14 @@ foreach pin [sta::all_registers -clock_pins] {
     }
 }
 
-# Hold and the electrical limits count the shift paths too.
+# Detailed routing took 17 ps of setup at SS in run trial 1.1-b (+21.2 ps
+# on global routes, +4.3 ps extracted), so the ECO rounds keep the same
+# 20 ps in hand as the earlier repairs. Hold and the electrical limits
+# count the shift paths too.
+set setup_margin 20
 set violations [llength $slow_clock_pins]
 foreach corner {SS FF} {
-    if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] < 0} {
+    if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] < $setup_margin} {
         incr violations
     }
 }
@@ -79,7 +85,7 @@ foreach pin $slow_clock_pins {
 open_shift_paths
 repair_design -slew_margin 15
 close_shift_paths
-repair_timing -setup -repair_tns 100 -max_passes 5
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 5
 open_shift_paths
 unset_dont_use [get_lib_cells {HB*_ASAP7*}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5

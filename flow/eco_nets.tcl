@@ -131,7 +131,8 @@ dict for {net_name loads} $slow_loads {
 
 # ---------------------------------------------------------------- hold and setup
 
-repair_timing -setup -repair_tns 100 -max_passes 5
+set setup_margin 20
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 5
 open_shift_paths
 unset_dont_use [get_lib_cells {HB*_ASAP7*}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5

@@ -99,6 +99,36 @@ proc eco_reroute {reports name} {
         $restored of [llength $eco_spacers] fill cells kept"
 
     global_route -end_incremental -congestion_report_file $reports/${name}_congestion.rpt
-    detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1
+    eco_detailed_route $reports $name
     check_antennas -report_file $reports/${name}_antennas.txt
+}
+
+# The router can stop with DRT-1231 on a pin of a cell that the round did
+# not touch (an SI pin beside the new cells of run trial 1.1-b). The wires
+# of that cell's nets are then taken out as well, and the route runs again,
+# at most twice more.
+proc eco_detailed_route {reports name} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        if {$attempt == 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $log -> inst_name]} {
+            error $message
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "$name: $inst_name of DRT-1231 not found"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "$name: no access point on $inst_name, its nets are routed again"
+    }
 }

@@ -241,7 +241,7 @@ foreach inst [$block getInsts] {
 }
 
 set buffer_master [$db findMaster $scan_buffer]
-set report [open $build_dir/scan_chains.txt w]
+set report [open $build_dir/scan_chains_placement.txt w]
 for {set k 0} {$k < [llength $chains]} {incr k} {
     set chain [lindex $chains $k]
 

@@ -156,9 +156,9 @@ The rule for adoption compares sign-off figures, which need detailed
 routing, both ECO rounds and a sign-off run of the trial, and then one
 clean ``make signoff`` at the new head. Those take about seven hours on this
 machine, beyond what was left beside the clean run of the current head
-(``runs/release-2.rst``), so the trial stays on the branch
-``cts-channels`` (commit 704d596) as the first candidate for the next
-build.
+(``runs/release-2.rst``). The trial's code was not kept in the repository.
+It was written again for release 1.1 and run first at the pinned 8 threads,
+as ``runs/trial-1.1.rst`` records.
 
 7. Not run
 ==========

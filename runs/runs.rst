@@ -30,9 +30,16 @@ rel-1.0    9363984    sign-off      +20.5       0          +9.3      0          
 release-3  cc62e39    routing       -           -          -         -           -      -            release-1.0.rst
 release-4  db9dab6    sign-off      +20.5       0          +9.3      0           0      8,104        release-1.0.rst
 cts-ch-a   (3)        clock tree    -           -          -         -           -      -            cts-channels.rst
-cts-ch-b   704d596    clock tree    +8.0        0          +14.1     -           -      -            cts-channels.rst
-cts-ch-b   704d596    global route  +3.8        0          +9.9      0           -      -            cts-channels.rst
-cts-ch-b   704d596    detail route  +4.0        0          +3.2      -           0      -            cts-channels.rst
+cts-ch-b   (4)        clock tree    +8.0        0          +14.1     -           -      -            cts-channels.rst
+cts-ch-b   (4)        global route  +3.8        0          +9.9      0           -      -            cts-channels.rst
+cts-ch-b   (4)        detail route  +4.0        0          +3.2      -           0      -            cts-channels.rst
+tr-1.1a    (5)        clock tree    +20.6       0          +14.2     -           -      7,839        trial-1.1.rst
+tr-1.1a    (5)        global route  +20.2       0          +8.5      0           -      7,949        trial-1.1.rst
+tr-1.1a3   (5)        clock tree    +20.6       0          +5.8      -           -      7,806        trial-1.1.rst
+tr-1.1a3   (5)        global route  +20.0       0          +9.1      0           -      7,904        trial-1.1.rst
+tr-1.1b    (5)        clock tree    +26.2       0          +14.0     -           -      7,660        trial-1.1.rst
+tr-1.1b    (5)        global route  +21.2       0          +9.0      0           -      7,739        trial-1.1.rst
+tr-1.1b    (5)        detail route  +4.3        0          +4.6      -           0      -            trial-1.1.rst
 =========  =========  ============  ==========  =========  ========  ==========  =====  ===========  ===================================
 
 (1) The commit that adds ``flow/cts.tcl`` and ``flow/route.tcl``.
@@ -41,4 +48,11 @@ cts-ch-b   704d596    detail route  +4.0        0          +3.2      -          
 
 (3) A first variant of the channel branches, dropped after the clock tree
 stage (mean insertion 404.4 ps and skew 99.3 ps at SS) and not committed.
-Commit 704d596 is on the branch ``cts-channels``.
+
+(4) A commit that the repository does not hold. The trial's code was written
+again for release 1.1 (``trial-1.1.rst``).
+
+(5) The flow of the commit that adds ``flow/restitch.tcl``, run from the
+working tree before that commit was made, from release-4's placement. Trial
+1.1-a ran without the held channel gates, and trials 1.1-a and 1.1-a3 without
+the re-stitch stage.

@@ -63,6 +63,16 @@ power and IR-drop figure that involves an SRAM is an estimate.
 RTL freeze is declared at the RTL of commit f0ba6f6, with the outline of the Specification, section
 14.1. A later RTL change needs a reason from a report, a review finding or a failing test.
 
+Release 1.1 (clock tree and hold recovery, issue 13) is in progress, and release 1.0 stays the
+current release until a clean run of release 1.1 meets its acceptance rule. The flow on main
+builds release 1.1: channel branches of the clock tree, scan chains stitched again in clock-leaf
+order, setup repair with 20 ps in hand and repair on global routes in at most three rounds
+(Specification, sections 9.1, 12 and 18). Its trial 1.1-b, from release-4's placement, had 2,412
+hold buffers, 49,310 cells, 7,738.8 um2 and 92.5 ps of skew at SS after global routing, against
+5,722, 52,583, 8,069.1 um2 and 142.2 ps for release-4 at the same stage (`runs/trial-1.1.rst`).
+Release 1.0's 6,016 hold buffers are counted by class in `runs/hold-buffers-1.0.rst`. The figures
+in the table above are still release 1.0's.
+
 Closed:
 - The specification, interface and integration notes, and the review table DR-1 to DR-10
   (`doc/`). The reference model and its vectors. The full-size RTL at LANES = 8 and the
@@ -74,12 +84,19 @@ Closed:
 - Hand-off: GDS, LEF, late and early Liberty at SS and FF, netlist, SPEF and SDC of the release-4
   build, with sizes and sha256 sums in `runs/release-1.0.rst`. The abstract check passes.
 - The worst paths and the setup margin are analysed in `runs/release-2.rst`, section 4 and 5.
+- Release 1.1 so far: the testbench is part of the lock, and `signoff lock` passes. The review
+  table carries DR-11 to DR-17. Release 1.0's hold buffers are counted by class and stage
+  (`scripts/hold_buffers.tcl`), and hold slack is written per endpoint class at the tree, global
+  route and extracted stages (`flow/hold_classes.tcl`), from which the tree and global-route hold
+  margins are set. The own checks compare the chain list with the final netlist in order
+  (`scripts/check_chain_order.py`).
 
 Open:
-- The channel clock branches and checked repair rounds of `runs/cts-channels.rst` improve skew
-  (126.1 against 161.9 ps at SS after detailed routing), clock-pin slew, hold at FF and the channel
-  nets, but leave setup at SS 12.7 ps lower before the ECO rounds, which were not run on them. They
-  are not adopted and stay on the branch `cts-channels`.
+- Release 1.1: no clean run of the flow on main has been made, so its sign-off, the views, the
+  integration notes' latency table and `runs/signoff.csv` are still those of release 1.0. Trial
+  1.1-b was not taken to sign-off in this session. Its first ECO round stopped once on DRT-1231 at
+  a pin that the round had not touched, and the round now routes that cell's nets again
+  (`runs/trial-1.1.rst`, section 4).
 - The Liberty views take their values from flat timing of the block, which the abstract check
   also reads, so the check shows that a chip's timer reads the views as written rather than
   characterizing them independently. No chip-level timing against the views has been run.
@@ -109,9 +126,9 @@ KLayout and Python 3.
 |---|---|
 | `make ci` | The test command: bench, coverage and mutants in `signoff`, the LANES elaboration check, the four-state reset check, and synthesis through global placement with the floorplan check and `signoff --early` |
 | `make synth`, `make floorplan`, `make place` | Flow stages into `build/ofd/`; a stage reruns when the content of its inputs changes |
-| `make cts`, `make route`, `make eco`, `make eco-nets`, `make finish`, `make views` | The stages after placement; `make backend` runs them all |
+| `make stitch`, `make tree`, `make restitch`, `make cts`, `make groute`, `make route`, `make eco`, `make eco-nets`, `make finish`, `make views` | The stages after placement; `make backend` runs them all |
 | `make signoff` | Empties `build/ofd`, builds to the views, runs `signoff run signoff/ofd.toml` and `make own-checks` (about three and a half hours) |
-| `make own-checks` | Scan shift through every chain, four-state checks of the RTL and the netlist, Vt mix and idle power ratio on the routed layout, and the abstract check |
+| `make own-checks` | Scan shift through every chain, the chain list against the netlist in order, four-state checks of the RTL and the netlist, Vt mix and idle power ratio on the routed layout, and the abstract check |
 | `make check-abstract` | The committed LEF against the floorplan, and each Liberty view against flat timing of the routed block |
 | `make floorplan-picture` | Redraws `doc/floorplan.png` from the final layout |
 | `make check-floorplan` | Utilization, keep-outs, pin sides, macro orientation, routing layers and scan flops of the placed design |
