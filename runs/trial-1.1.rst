@@ -138,6 +138,14 @@ round added or resized, so the round had not touched it. The round's detailed
 route now catches DRT-1231, takes out the wires of every net of the named
 cell, and routes again, at most three times in all.
 
+The scan shift simulation (``scripts/scan_shift.sh``) and the chain-order
+check (``scripts/check_chain_order.py``) both passed on netlists written from
+trial 1.1-b's re-stitched and global-route databases, with the rewritten
+chain list::
+
+    scan-shift: pass, 9 chains shifted at least 128 bits past their lengths
+    chain-order: pass, 9 chains, 9632 flops in the listed order
+
 5. Hold Margins by Class
 ========================
 
@@ -166,3 +174,27 @@ optimistic by up to 61.5 ps on D pins, are in ``runs/hold-buffers-1.0.rst``.
 A lower tree-stage margin for the SRAM inputs alone could save some of their
 1,508 buffers, but the repair takes one margin for every endpoint, and no
 such run was made.
+
+6. Verdict
+==========
+
+The changes hold up where they were judged. At global route trial 1.1-b is
+better than release-4 on hold buffers, placed cells, cell area, skew and setup
+at SS, with no overflow, and hold at FF is 1.0 ps lower before the ECO rounds
+(+9.0 against +10.0 ps). Extracted before the ECO rounds, hold at FF is +4.6
+against -16.9 ps, skew at SS 85.9 against 161.9 ps, and setup at SS is back
+above 20 ps after one cell change. The flow on main is therefore release 1.1's.
+Whether release 1.1 meets its acceptance rule is for its clean run to show,
+and release 1.0 stays the current release until then.
+
+7. Not Run
+==========
+
+Trial 1.1-b was not taken through the second ECO round, the views or a
+sign-off run in this session, so none of its figures is a sign-off figure, and
+its standard-cell power, IR drop and sign-off skew are not known. The TT
+corner was not loaded. The tree stages ran at the flow's default of 4 threads
+and global routing at the pinned 8. The leaf-order scan was not run alone on
+release-4's tree, and the channel branches were not run with the re-stitch
+but without the held gates. No run was made with a lower hold margin for the
+SRAM inputs alone.
