@@ -103,32 +103,15 @@ proc eco_reroute {reports name} {
     check_antennas -report_file $reports/${name}_antennas.txt
 }
 
-# The router can stop with DRT-1231 on a pin of a cell that the round did
-# not touch (an SI pin beside the new cells of run trial 1.1-b). The wires
-# of that cell's nets are then taken out as well, and the route runs again,
-# at most twice more.
+# The round must leave no router violation, since nothing later repairs
+# one. The router also stops on its own with DRT-1231 on a pin without an
+# access point (run trial 1.1-b, on a pin the round had not touched).
 proc eco_detailed_route {reports name} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1} message]
-        set log [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        if {$attempt == 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $log -> inst_name]} {
-            error $message
-        }
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            error "$name: $inst_name of DRT-1231 not found"
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        puts "$name: no access point on $inst_name, its nets are routed again"
+    detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1
+    set stream [open $reports/${name}_drc.rpt]
+    set violations [regexp -all -line {^violation type:} [read $stream]]
+    close $stream
+    if {$violations} {
+        error "$name: $violations router violations left (report $reports/${name}_drc.rpt)"
     }
 }

@@ -134,9 +134,15 @@ repairs.
 The first ECO round's detailed route then stopped in its fourth pass with
 ``[ERROR DRT-1231] Pin u_xbar.lanes\[3\].dx_delay\[3\]$_DFF_P_/SI does not
 have access point``. That flop stands 39 um and more from every cell that the
-round added or resized, so the round had not touched it. The round's detailed
-route now catches DRT-1231, takes out the wires of every net of the named
-cell, and routes again, at most three times in all.
+round added or resized, so the round had not touched it. The stage was then
+run again with a retry in the same session, which caught DRT-1231, took out
+the wires of every net of the named cell and started the detailed route
+again. The second route ran to its end (46 min) but left 442 violations, 419
+of them metal spacing on M1 and M2, most between clock nets and the supply
+rails across the whole block, and the stage did not notice them. The retry
+was therefore taken out. The round now fails when its route report lists any
+violation, and the DRT-1231 of this layout is open. The ECO round's layout was
+not used further.
 
 The scan shift simulation (``scripts/scan_shift.sh``) and the chain-order
 check (``scripts/check_chain_order.py``) both passed on netlists written from
@@ -184,14 +190,16 @@ at SS, with no overflow, and hold at FF is 1.0 ps lower before the ECO rounds
 (+9.0 against +10.0 ps). Extracted before the ECO rounds, hold at FF is +4.6
 against -16.9 ps, skew at SS 85.9 against 161.9 ps, and setup at SS is back
 above 20 ps after one cell change. The flow on main is therefore release 1.1's.
-Whether release 1.1 meets its acceptance rule is for its clean run to show,
-and release 1.0 stays the current release until then.
+It does not yet complete on this layout, since the first ECO round's detailed
+route stops with DRT-1231 (section 4). Whether release 1.1 meets its
+acceptance rule is for its clean run to show, and release 1.0 stays the
+current release until then.
 
 7. Not Run
 ==========
 
-Trial 1.1-b was not taken through the second ECO round, the views or a
-sign-off run in this session, so none of its figures is a sign-off figure, and
+Trial 1.1-b did not complete its first ECO round and was not taken through
+the second round, the views or a sign-off run, so none of its figures is a sign-off figure, and
 its standard-cell power, IR drop and sign-off skew are not known. The TT
 corner was not loaded. The tree stages ran at the flow's default of 4 threads
 and global routing at the pinned 8. The leaf-order scan was not run alone on

@@ -93,10 +93,12 @@ Closed:
 
 Open:
 - Release 1.1: no clean run of the flow on main has been made, so its sign-off, the views, the
-  integration notes' latency table and `runs/signoff.csv` are still those of release 1.0. Trial
-  1.1-b was not taken to sign-off in this session. Its first ECO round stopped once on DRT-1231 at
-  a pin that the round had not touched, and the round now routes that cell's nets again
-  (`runs/trial-1.1.rst`, section 4).
+  integration notes' latency table and `runs/signoff.csv` are still those of release 1.0.
+- Trial 1.1-b did not reach sign-off. Its first ECO round's detailed route stops with DRT-1231 at
+  an SI pin that the round had not touched. Routing that cell's nets again in the same session
+  left 442 router violations, so that retry was taken out, and the round now fails on any router
+  violation (`runs/trial-1.1.rst`, section 4). The flow on main therefore does not yet finish on
+  the trial layout.
 - The Liberty views take their values from flat timing of the block, which the abstract check
   also reads, so the check shows that a chip's timer reads the views as written rather than
   characterizing them independently. No chip-level timing against the views has been run.
