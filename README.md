@@ -71,7 +71,8 @@ order, setup repair with 20 ps in hand and repair on global routes in at most th
 hold buffers, 49,310 cells, 7,738.8 um2 and 92.5 ps of skew at SS after global routing, against
 5,722, 52,583, 8,069.1 um2 and 142.2 ps for release-4 at the same stage (`runs/trial-1.1.rst`).
 Release 1.0's 6,016 hold buffers are counted by class in `runs/hold-buffers-1.0.rst`. The figures
-in the table above are still release 1.0's.
+in the table above are still release 1.0's, and release 1.0 is rebuilt from its own commit
+db9dab6.
 
 Closed:
 - The specification, interface and integration notes, and the review table DR-1 to DR-10
