@@ -16,9 +16,9 @@ CTS_INPUTS    = flow/cts_repair.tcl flow/hold_classes.tcl flow/corners.tcl flow/
 GROUTE_INPUTS = flow/groute.tcl flow/hold_classes.tcl flow/corners.tcl flow/summary.tcl flow/modes.tcl flow/parasitics.tcl \
                 $(FLOW_COMMON) $(CONSTRAINTS) $(STAMPS)/cts.sha
 ROUTE_INPUTS  = flow/route.tcl $(FLOW_COMMON) $(STAMPS)/groute.sha
-ECO_INPUTS    = flow/eco.tcl flow/eco_steps.tcl flow/hold_classes.tcl flow/corners.tcl flow/summary.tcl flow/modes.tcl flow/parasitics.tcl \
+ECO_INPUTS    = flow/eco.tcl flow/eco_steps.tcl flow/eco_route.tcl flow/eco_route.sh flow/hold_classes.tcl flow/corners.tcl flow/summary.tcl flow/modes.tcl flow/parasitics.tcl \
                 $(FLOW_COMMON) $(CONSTRAINTS) $(STAMPS)/route.sha
-ECO_NETS_INPUTS = flow/eco_nets.tcl flow/eco_steps.tcl flow/extract.tcl flow/corners.tcl flow/summary.tcl \
+ECO_NETS_INPUTS = flow/eco_nets.tcl flow/eco_steps.tcl flow/eco_route.tcl flow/eco_route.sh flow/extract.tcl flow/corners.tcl flow/summary.tcl \
                 flow/modes.tcl flow/parasitics.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(STAMPS)/eco.sha
 FINISH_INPUTS = flow/finish.tcl flow/layout_picture.py $(FLOW_COMMON) $(STAMPS)/eco_nets.sha
 VIEWS_INPUTS  = flow/views.tcl flow/model_ocv.tcl flow/signoff_derates.tcl flow/corners.tcl flow/parasitics.tcl $(FLOW_COMMON) \
@@ -68,13 +68,17 @@ $(BUILD)/6_1_groute.odb: $(STAMPS)/groute.sha | $(BUILD)/5_2_cts.odb
 $(BUILD)/6_2_route.odb: $(STAMPS)/route.sha | $(BUILD)/6_1_groute.odb
 	$(call run,6_2_route,$(OPENROAD) flow/route.tcl)
 
+# Each round routes in a session of its own, which starts again after a
+# DRT-1231 (flow/eco_route.tcl).
 $(BUILD)/6_3_eco.odb: $(STAMPS)/eco.sha | $(BUILD)/6_2_route.odb
 	$(call run,6_3_eco,$(OPENROAD) flow/eco.tcl)
+	$(call run,6_3_eco_route,flow/eco_route.sh eco $(BUILD_DIR)/6_3_eco_open.odb $(BUILD_DIR)/6_3_eco.odb)
 
 # The second round starts from the first round's extracted wires.
 $(BUILD)/6_4_eco_nets.odb: $(STAMPS)/eco_nets.sha | $(BUILD)/6_3_eco.odb
 	$(call run,6_4_extract,STAGE=6_3_eco $(OPENROAD) flow/extract.tcl)
 	$(call run,6_4_eco_nets,ECO_IN=6_3_eco ECO_OUT=6_4_eco_nets $(OPENROAD) flow/eco_nets.tcl)
+	$(call run,6_4_eco_nets_route,flow/eco_route.sh 6_4_eco_nets $(BUILD_DIR)/6_4_eco_nets_open.odb $(BUILD_DIR)/6_4_eco_nets.odb)
 
 .PHONY: groute route eco eco-nets
 groute: $(BUILD)/6_1_groute.odb

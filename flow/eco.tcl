@@ -19,7 +19,7 @@ set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
 set reports $build_dir/reports
 file mkdir $reports
-file delete $reports/eco_summary.txt
+file delete $reports/eco_summary.txt $build_dir/6_3_eco_open.odb
 
 eco_read_parasitics $build_dir/6_2_route.spef
 set ::clock_tree_built 1
@@ -92,6 +92,4 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 set_dont_use [get_lib_cells {HB*_ASAP7*}]
 close_shift_paths
 
-eco_reroute $reports eco
-
-write_db $build_dir/6_3_eco.odb
+eco_reroute $reports eco $build_dir/6_3_eco_open.odb

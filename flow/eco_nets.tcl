@@ -21,7 +21,7 @@ set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
 set reports $build_dir/reports
 file mkdir $reports
-file delete $reports/${eco_out}_summary.txt
+file delete $reports/${eco_out}_summary.txt $build_dir/${eco_out}_open.odb
 
 eco_read_parasitics $build_dir/$eco_in.spef
 set ::clock_tree_built 1
@@ -141,6 +141,4 @@ close_shift_paths
 
 # ---------------------------------------------------------------- reroute
 
-eco_reroute $reports $eco_out
-
-write_db $build_dir/$eco_out.odb
+eco_reroute $reports $eco_out $build_dir/${eco_out}_open.odb

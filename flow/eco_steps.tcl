@@ -33,8 +33,9 @@ proc eco_open {} {
 }
 
 # Only new and resized cells move in legalization, and the wires of every
-# net on them are rerouted.
-proc eco_reroute {reports name} {
+# net on them are taken out. The database is written with its new global
+# routes, and flow/eco_route.tcl routes it in a session of its own.
+proc eco_reroute {reports name open_db} {
     global eco_spacers eco_before
     set block [ord::get_db_block]
 
@@ -99,19 +100,5 @@ proc eco_reroute {reports name} {
         $restored of [llength $eco_spacers] fill cells kept"
 
     global_route -end_incremental -congestion_report_file $reports/${name}_congestion.rpt
-    eco_detailed_route $reports $name
-    check_antennas -report_file $reports/${name}_antennas.txt
-}
-
-# The round must leave no router violation, since nothing later repairs
-# one. The router also stops on its own with DRT-1231 on a pin without an
-# access point (run trial 1.1-b, on a pin the round had not touched).
-proc eco_detailed_route {reports name} {
-    detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1
-    set stream [open $reports/${name}_drc.rpt]
-    set violations [regexp -all -line {^violation type:} [read $stream]]
-    close $stream
-    if {$violations} {
-        error "$name: $violations router violations left (report $reports/${name}_drc.rpt)"
-    }
+    write_db $open_db
 }
