@@ -13,10 +13,9 @@ Under uniform flow a frame takes about 17,000 core_clk cycles (17 us) at
 LANES = 8.
 
 The outline was fixed at RTL freeze (Specification, section 14.1) and is listed
-below. The figures in these notes come from run release-4, the clean
-``make signoff`` of release 1.0 at commit db9dab6 (Run Record: Release 1.0),
-whose layout equals that of run release-2 (Run Record: Clean make signoff at
-the Head Commit), unless a row names another run. Figures that rest on the SRAM's typical-only view are marked as estimates.
+below. The figures in these notes come from run release-5, the clean
+``make signoff`` of release 1.1 (Run Record: Release 1.1), unless a row names
+another run. Release 1.0's figures are in Run Record: Release 1.0. Figures that rest on the SRAM's typical-only view are marked as estimates.
 
 =====================  ==============================
 Item                   Value
@@ -25,7 +24,7 @@ Die                    214.974 um x 172.800 um
 Core                   210.654 um x 168.480 um
 Die area               37,147.5 um2
 Origin                 Lower left corner, at 0, 0
-Placed cells           52,929 standard cells and 8 SRAMs
+Placed cells           49,450 standard cells and 8 SRAMs
 =====================  ==============================
 
 2. Pins and Routing
@@ -62,10 +61,10 @@ Item                           Figure                                           
 =============================  =====================================================  ===========
 SRAMs                          3 mW each, 24 mW per instance, assumed by the grid     limit
                                design and the drop analysis
-Power in the throughput run    77.3 mW, of which 47.4 mW SRAM (estimate)              release-4
-Idle standard-cell power       0.304 mW, 1.02% of full load (target at most 15%)      release-4
-Static drop inside the macro   1.41%, 9.8 mV, an estimate (target at most 3%)         release-4
-Vt mix                         86.0% RVT, 12.2% LVT, 1.8% SLVT (targets SLVT at       release-4
+Power in the throughput run    77.2 mW, of which 47.3 mW SRAM (estimate)              release-5
+Idle standard-cell power       0.316 mW, 1.06% of full load (target at most 15%)      release-5
+Static drop inside the macro   1.17%, 8.2 mV, an estimate (target at most 3%)         release-5
+Vt mix                         84.9% RVT, 13.0% LVT, 2.1% SLVT (targets SLVT at       release-5
                                most 28%, RVT at least 35%)
 =============================  =====================================================  ===========
 
@@ -93,15 +92,21 @@ Both clocks must run while their resets are low, because each reset is
 synchronized to its clock.
 
 The insertion delay inside the macro, from the clock pin to the mean arrival at
-the registers, is listed below (run release-2, from the extracted
-parasitics). Clock skew is the sign-off figure over all register clock pins.
+the registers, is listed below for each of the two instances, which are copies
+of the same views (run release-5, the sign-off figures from the extracted
+parasitics). Clock skew is the sign-off figure over all register clock pins
+for core_clk, and that of ``scripts/clock_report.tcl`` on the final layout for
+reg_clk. The clock tree of release 1.1 has a branch down each SRAM channel, and
+its core_clk insertion at SS is 9.8 ps later than release 1.0's (297.4 ps).
 
-==========  ==========  ==========  ==========  ==========
-Clock       SS          TT          FF          Skew, SS
-==========  ==========  ==========  ==========  ==========
-core_clk    297.4 ps    229.5 ps    194.6 ps    132.0 ps
-reg_clk     43.1 ps     32.5 ps     27.0 ps     1.6 ps
-==========  ==========  ==========  ==========  ==========
+===========  ==========  ==========  ==========  ==========  ==========
+Instance     Clock       SS          TT          FF          Skew, SS
+===========  ==========  ==========  ==========  ==========  ==========
+First path   core_clk    307.2 ps    235.7 ps    198.5 ps    85.5 ps
+First path   reg_clk     43.0 ps     32.4 ps     26.9 ps     1.5 ps
+Second path  core_clk    307.2 ps    235.7 ps    198.5 ps    85.5 ps
+Second path  reg_clk     43.0 ps     32.4 ps     26.9 ps     1.5 ps
+===========  ==========  ==========  ==========  ==========  ==========
 
 The Liberty views give port timing against the clock pins, with the insertion
 delay inside, so the chip's tree is balanced against those views and needs no

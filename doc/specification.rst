@@ -819,9 +819,9 @@ Cells are counted over placed standard cells other than fill, tap and decap.
 Synthesis therefore maps to RVT and LVT first, timing repair brings in SLVT only
 on the paths that need it, and cells with slack are swapped to RVT after routing.
 
-The routed layout already meets the mix without a swap (86.0% RVT, 12.2% LVT
-and 1.8% SLVT of 52,929 cells in the own check of the release run,
-release-4), because synthesis maps to RVT first and repair added few SLVT
+The routed layout already meets the mix without a swap (84.9% RVT, 13.0% LVT
+and 2.1% SLVT of 49,450 cells in the own check of run release-5, release
+1.1), because synthesis maps to RVT first and repair added few SLVT
 cells. No Vt swap stage is therefore run.
 
 17. Verification
@@ -946,7 +946,8 @@ ECO                    Two rounds on the routed layout, each from extracted para
                        buffers slow register clock pins and repairs slew, setup with 20 ps in
                        hand and hold; the second splits the nets whose extracted slew still
                        exceeds 280 ps and repairs setup with 20 ps in hand and hold with a
-                       10 ps margin
+                       10 ps margin. Each round is routed in a session of its own, which
+                       starts again from the round's global routes after a DRT-1231
 Fill and views         Fill, GDS, LEF, late and early Liberty at SS and FF with the
                        sign-off derates, netlist, SPEF. The LEF and the four Liberty
                        views are also committed in ``views/``, and the sign-off run
@@ -972,7 +973,9 @@ that holds the placed design and the flow's settings to the floorplan and scan
 targets. ``make signoff`` rebuilds the macro from a clean
 checkout to GDS and runs the sign-off command and the project's own scripts.
 
-The design is signed off at release 1.0, commit db9dab6. Run release-4,
-``make signoff`` in a clean clone of that commit with an empty build folder,
-gave SIGNOFF PASS, every own check passed, and the release run of the sign-off
-command on the same build gave SIGNOFF PASS with nothing pending.
+The design is signed off at release 1.1, commit 04297ca. Run release-5,
+``make signoff`` in a clean clone of commit f075006 with an empty build folder,
+built every stage to the views, and every own check passed. Once the views and
+the sign-off record of that build were committed, the release run of the
+sign-off command on the same build gave SIGNOFF PASS with nothing pending. The
+earlier release, 1.0, is commit db9dab6 (run release-4).

@@ -41,6 +41,10 @@ tr-1.1b    (5)        clock tree    +26.2       0          +14.0     -          
 tr-1.1b    (5)        global route  +21.2       0          +9.0      0           -      7,739        trial-1.1.rst
 tr-1.1b    (5)        detail route  +4.3        0          +4.6      -           0      -            trial-1.1.rst
 tr-1.1b    (5)        ECO, round 1  -           -          -         -           442    -            trial-1.1.rst
+release-5  f075006    clock tree    +26.2       0          +14.0     -           -      7,660        release-1.1.rst
+release-5  f075006    global route  +21.2       0          +9.0      0           -      7,739        release-1.1.rst
+release-5  f075006    detail route  +4.3        0          +4.6      -           0      -            release-1.1.rst
+release-5  f075006    sign-off      +21.0       0          +10.2     0           0      7,753        release-1.1.rst
 =========  =========  ============  ==========  =========  ========  ==========  =====  ===========  ===================================
 
 (1) The commit that adds ``flow/cts.tcl`` and ``flow/route.tcl``.

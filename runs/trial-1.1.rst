@@ -195,6 +195,11 @@ route stops with DRT-1231 (section 4). Whether release 1.1 meets its
 acceptance rule is for its clean run to show, and release 1.0 stays the
 current release until then.
 
+The ECO rounds now route in a session of their own, which starts again after
+a DRT-1231 with the named cell's signal wires taken out (``flow/eco_route.sh``).
+In run release-5 the first round's route stopped on the same pin and routed
+clean at the second attempt (Run Record: Release 1.1).
+
 7. Not Run
 ==========
 
