@@ -429,8 +429,10 @@ proc free_offset {} {
     expr {[sta::time_sta_ui [dict get $times core_clk SS]] - $mean}
 }
 
+# Spare flops are clocked by their tie cell, so they are passed over.
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && [channel_of $inst] < 0} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]
+        && [channel_of $inst] < 0} {
         lassign [clock_path [[$inst findITerm CLK] getNet]] gates chain
         if {$gates == 1} {
             set direct_chain $chain

@@ -31,6 +31,10 @@ global_connect
 
 global_placement -timing_driven -routability_driven -density $place_density
 global_connect
+
+# ---------------------------------------------------------------- spare cells
+
+source [file join [file dirname [info script]] spares.tcl]
 write_db $build_dir/4_1_global.odb
 
 if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
@@ -61,5 +65,33 @@ report_checks -path_delay max -group_path_count 10 -format summary -digits 1 >> 
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $reports/place_worst_path.txt
 report_design_area > $reports/place_area.txt
 report_cell_usage -file $reports/place_cells.txt
+
+# Standard cells are counted without taps, as the Vt mix counts them.
+set cells       0
+set cell_area   0.0
+set spare_cells 0
+set spare_area  0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} {
+        continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+        incr spare_cells
+        set spare_area [expr {$spare_area + $area}]
+    }
+}
+set stream [open $reports/place_summary.txt w]
+foreach line [list \
+    [format "place: cells %d, cell area %.1f um2, with spares" $cells $cell_area] \
+    [format "place: cells %d, cell area %.1f um2, without spares" [expr {$cells - $spare_cells}] [expr {$cell_area - $spare_area}]] \
+    [format "place: spares %d cells, %.1f um2" $spare_cells $spare_area]] {
+    puts $line
+    puts $stream $line
+}
+close $stream
 
 write_db $build_dir/4_place.odb

@@ -17,6 +17,8 @@ set dbu     [$block getDbUnitsPerMicron]
 set reports $build_dir/reports
 file mkdir $reports
 
+set spare_prefix spare_
+
 # ---------------------------------------------------------------- tracing
 
 proc center {inst} {
@@ -26,6 +28,32 @@ proc center {inst} {
 
 proc is_buffer {inst} {
     regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+# The port that a clock net comes from through the tree's buffers and
+# clock gates, or an empty string
+proc clock_port {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        } elseif {[string match ICG* [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[is_buffer $driver]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
 }
 
 # The scan flop or scan_out buffer that a net reaches through repair
@@ -130,15 +158,25 @@ for {set k 0} {$k < $chain_count} {incr k} {
 }
 compare_chains [read_chain_list $build_dir/scan_chains_placement.txt] $old_chains scan_chains_placement.txt
 
-set scan_flops 0
+# A spare flop whose clock pin comes from no clock port is unused and
+# stays off the chains. Every other scan flop must be on one.
+set scan_flops    0
+set unused_spares 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match ${spare_prefix}* [$inst getName]] && \
+        [clock_port [[$inst findITerm CLK] getNet]] ni {core_clk reg_clk}} {
+        incr unused_spares
+    } else {
         incr scan_flops
     }
 }
+puts "restitch: $unused_spares unused spare flops left out of the chains"
 set chained [llength [lsort -unique [concat {*}[dict values $old_chains]]]]
 if {$chained != $scan_flops} {
-    error "restitch: $chained flops chained, $scan_flops scan flops placed"
+    error "restitch: $chained flops chained, $scan_flops scan flops placed besides $unused_spares unused spares"
 }
 
 # ---------------------------------------------------------------- clock arrivals and leaves
@@ -580,11 +618,12 @@ dict for {k names} $new_chains {
 
 # The repair before the tree buffered some of the old SI wires. Those
 # buffers now drive nothing, and removing one can unload the one before it.
+# Spare buffers and inverters drive nothing either, and they stay.
 set removed 0
 while {1} {
     set unloaded {}
     foreach inst [$block getInsts] {
-        if {![is_buffer $inst]} {
+        if {![is_buffer $inst] || [string match ${spare_prefix}* [$inst getName]]} {
             continue
         }
         set output [[$inst findITerm Y] getNet]

@@ -12,6 +12,7 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set core_chains    8
 set scan_buffer    BUFx2_ASAP7_75t_R
+set spare_prefix   spare_
 
 # ---------------------------------------------------------------- tracing
 
@@ -50,6 +51,22 @@ proc center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# ---------------------------------------------------------------- unused spares
+
+# A spare flop whose clock pin comes from no clock port is unused. Its
+# clock, SI and SE are tied low, and it stays off the chains.
+array set unused_spare {}
+foreach inst [$block getInsts] {
+    if {![string match ${spare_prefix}* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL" || [lindex [net_source $clock] 0] ni {core_clk reg_clk}} {
+        set unused_spare($inst) 1
+    }
+}
+puts "stitch: [array size unused_spare] unused spare flops left out of the chains"
+
 # ---------------------------------------------------------------- scan enables
 
 # Every flop's SE and every clock gate's SE must come from scan_en, so that
@@ -57,6 +74,9 @@ proc center {inst} {
 set flops {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
+    if {[info exists unused_spare($inst)]} {
+        continue
+    }
     if {[string match SDFH* $master_name] || [string match ICG* $master_name]} {
         set source [lindex [net_source [[$inst findITerm SE] getNet]] 0]
         if {$source ne "scan_en"} {

@@ -7,6 +7,8 @@ import sys
 
 CHAINS = 9
 USAGE = "usage: scripts/check_chain_order.py NETLIST CHAIN_LIST"
+SPARE_PREFIX = "spare_"
+CLOCK_PORTS = ("core_clk", "reg_clk")
 
 # Output pins of the kit's cells, used to count the drivers of a scan net
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
@@ -43,7 +45,9 @@ class Netlist:
         self.ports = {}
         self.vectors = set()
         self.flops = {}
+        self.clocks = {}
         self.buffers = {}
+        self.gates = {}
         self.drivers = {}
         self.assigns = []
         self.find = None
@@ -214,6 +218,9 @@ def parse_netlist(path):
         # write_verilog leaves unconnected pins out
         if master.startswith("SDFH"):
             netlist.flops[instance] = (pins.get("SI"), pins.get("QN"))
+            netlist.clocks[instance] = pins.get("CLK")
+        elif master.startswith("ICG"):
+            netlist.gates[instance] = pins.get("CLK")
         elif master.startswith(("BUF", "INV", "HB")):
             if not set(pins) <= {"A", "Y"}:
                 fail(f"{path}: {instance} ({master}) has pins {sorted(pins)}, expected A and Y")
@@ -297,7 +304,9 @@ def resolve(netlist):
         return
 
     netlist.flops = {name: (find(si), find(qn)) for name, (si, qn) in netlist.flops.items()}
+    netlist.clocks = {name: find(clock) for name, clock in netlist.clocks.items()}
     netlist.buffers = {name: (master, find(a), find(y)) for name, (master, a, y) in netlist.buffers.items()}
+    netlist.gates = {name: find(clock) for name, clock in netlist.gates.items()}
     drivers = {}
     for net, instances in netlist.drivers.items():
         drivers.setdefault(find(net), []).extend(instances)
@@ -311,6 +320,35 @@ def check_ports(netlist):
             fail(f"the netlist has no port {port}")
         if declared[0] != direction or declared[1] is None or declared[1][0] > 0 or declared[1][1] < CHAINS - 1:
             fail(f"port {port} is not an {direction} of bits 0 to {CHAINS - 1} ({declared})")
+
+
+# The port that a clock net comes from through buffers and clock gates,
+# or None where it comes from anything else
+def clock_port(netlist, net):
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        port = net[0] if isinstance(net, tuple) else net
+        if port in netlist.ports and netlist.ports[port][0] == "input":
+            return port
+        drivers = netlist.drivers.get(net, ())
+        if len(drivers) != 1:
+            return None
+        driver = drivers[0]
+        if driver in netlist.buffers:
+            net = netlist.buffers[driver][1]
+        elif driver in netlist.gates:
+            net = netlist.gates[driver]
+        else:
+            return None
+    return None
+
+
+# A spare flop whose clock pin comes from no clock port is unused, and it
+# stays off the chains.
+def unused_spares(netlist):
+    return {name for name in netlist.flops
+            if name.startswith(SPARE_PREFIX) and clock_port(netlist, netlist.clocks.get(name)) not in CLOCK_PORTS}
 
 
 # Every scan input that a net reaches through buffers, inverters and delay
@@ -338,7 +376,7 @@ def scan_successors(netlist, loads, ends, start):
     return found
 
 
-def trace_chains(netlist):
+def trace_chains(netlist, spares):
     loads = {}
     for name, (si, qn) in netlist.flops.items():
         if si is not None:
@@ -407,10 +445,13 @@ def trace_chains(netlist):
         inverters[chain] = inverting
         buffers[chain] = buffering
 
-    unchained = [name for name in netlist.flops if name not in owner]
+    unchained = [name for name in netlist.flops if name not in owner and name not in spares]
     if unchained:
         shown = ", ".join(list_form(name) for name in unchained[:3])
-        problems.append(f"{len(unchained)} of {len(netlist.flops)} scan flops are on no chain ({shown})")
+        problems.append(f"{len(unchained)} of {len(netlist.flops) - len(spares)} scan flops besides the unused"
+                        f" spares are on no chain ({shown})")
+    for name in sorted(spares & set(owner)):
+        problems.append(f"chain {owner[name][0]}: unused spare flop {list_form(name)} is on the chain")
     return chains, inverters, buffers, problems
 
 
@@ -445,7 +486,9 @@ def main(arguments):
     if not netlist.flops:
         fail(f"{netlist_path} holds no SDFH scan flop")
 
-    traced, inverters, buffers, problems = trace_chains(netlist)
+    spares = unused_spares(netlist)
+    print(f"chain-order: {len(spares)} unused spare flops left out of the chains")
+    traced, inverters, buffers, problems = trace_chains(netlist, spares)
     problems += compare(listed, traced)
     for problem in problems:
         print(f"chain-order: {problem}", file=sys.stderr)

@@ -161,6 +161,72 @@ foreach inst $srams {
     }
 }
 
+# ---------------------------------------------------------------- spare cells
+
+# Every spare is fixed on a site of a row, in the row's orientation, clear
+# of the keep-outs and of every other fixed cell. Gates and tie cells are
+# dont_touch, and flops are not.
+set spare_prefix spare_
+set keepouts [lmap inst $srams {
+    set box [$inst getBBox]
+    list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]
+}]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set row_at {}
+foreach row [$block getRows] {
+    dict lappend row_at [[$row getBBox] yMin] $row
+}
+set spares {}
+set fixed_at {}
+foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+        lappend spares $inst
+    } elseif {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+        dict lappend fixed_at [[$inst getBBox] yMin] $inst
+    }
+}
+foreach inst $spares {
+    set name [$inst getName]
+    set box  [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { fail "spare $name is [$inst getPlacementStatus], not fixed" }
+    set is_flop [string match SDFH* [[$inst getMaster] getName]]
+    if {$is_flop && [$inst isDoNotTouch]} { fail "spare flop $name is dont_touch" }
+    if {!$is_flop && ![$inst isDoNotTouch]} { fail "spare $name is not dont_touch" }
+
+    set on_row 0
+    if {[dict exists $row_at [$box yMin]]} {
+        foreach row [dict get $row_at [$box yMin]] {
+            set row_box [$row getBBox]
+            if {[$box xMin] >= [$row_box xMin] && [$box xMax] <= [$row_box xMax] && [$box yMax] <= [$row_box yMax]} {
+                set on_row 1
+                set site [[$row getSite] getWidth]
+                if {([$box xMin] - [lindex [$row getOrigin] 0]) % $site} { fail "spare $name lies off the site grid of [$row getName]" }
+                if {[$inst getOrient] ne [$row getOrient]} { fail "spare $name is [$inst getOrient] on [$row getName], which is [$row getOrient]" }
+            }
+        }
+    }
+    if {!$on_row} { fail "spare $name lies on no row" }
+    foreach keepout $keepouts {
+        lassign $keepout x0 y0 x1 y1
+        if {$x0 < [$box xMax] && [$box xMin] < $x1 && $y0 < [$box yMax] && [$box yMin] < $y1} {
+            fail "spare $name lies in a keep-out"
+        }
+    }
+    if {[dict exists $fixed_at [$box yMin]]} {
+        foreach other [dict get $fixed_at [$box yMin]] {
+            if {[overlaps $box [$other getBBox]]} { fail "spare $name overlaps [$other getName]" }
+        }
+    }
+    dict lappend fixed_at [$box yMin] $inst
+}
+set clusters [llength [lsort -unique [lmap inst $spares {
+    regsub "^${spare_prefix}(\\d+)_.*" [$inst getName] {\1}
+}]]]
+puts "check-floorplan: [llength $spares] spare cells in $clusters clusters"
+
 # ---------------------------------------------------------------- pins
 
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
@@ -235,12 +301,44 @@ proc reaches_scan_en {net} {
     return 0
 }
 
+# A clock pin reaches a clock port through buffers and clock gates.
+proc reaches_clock_port {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] in {core_clk reg_clk}}]
+        }
+        set driver NULL
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return 0
+        }
+    }
+    return 0
+}
+
+# An unused spare flop has its SE tied low and is left out.
 set flops 0
 set gates 0
+set unused_spares 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^(DFF|DHL|DLL)} $master]} {
         fail "[$inst getName] is a $master, not a scan flop"
+    } elseif {[string match SDFH* $master] && [string match ${spare_prefix}* [$inst getName]] &&
+              ![reaches_clock_port [[$inst findITerm CLK] getNet]]} {
+        incr unused_spares
     } elseif {[string match SDFH* $master]} {
         incr flops
         if {![reaches_scan_en [[$inst findITerm SE] getNet]]} { fail "SE of [$inst getName] does not come from scan_en" }
@@ -249,7 +347,7 @@ foreach inst [$block getInsts] {
         if {![reaches_scan_en [[$inst findITerm SE] getNet]]} { fail "SE of clock gate [$inst getName] does not come from scan_en" }
     }
 }
-puts "check-floorplan: $flops scan flops, $gates clock gates"
+puts "check-floorplan: $flops scan flops, $gates clock gates, $unused_spares unused spare flops left out"
 
 # ---------------------------------------------------------------- verdict
 

@@ -27,6 +27,15 @@ check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay \
 set stream [open $report]
 set findings [string trim [read $stream]]
 close $stream
+
+# Unused spare flops have their clock pin tied low, so they are the only
+# unclocked registers allowed, and they are counted.
+set spare_pins [regexp -all -line {^[ \t]*spare_\d+_flop_\d+/CLK[ \t]*$} $findings]
+regsub -all -line {^[ \t]*spare_\d+_flop_\d+/CLK[ \t]*\n?} $findings {} findings
+if {[regsub -line "^Warning: There (is|are) $spare_pins unclocked register/latch pins?\\.\\s*\n?" $findings {} findings]} {
+    puts "check-flow: $spare_pins unused spare flops are unclocked"
+}
+set findings [string trim $findings]
 if {$findings ne ""} {
     fail "check_setup in func:\n$findings"
 }

@@ -58,9 +58,94 @@ for chain in 0 1 2 3 4 5 6 7 8; do
     plusargs+=("+length$chain=${lengths[$chain]}")
 done
 
+# ---------------------------------------------------------------- chain members
+
+# A spare flop (name spare_*) whose clock pin comes from no clock port,
+# through buffers and clock gates, is unused and stays off the chains.
+# Every other scan flop of the netlist must be listed, and every listed
+# flop must be one of them.
+[ -f "$netlist" ] || fail "$netlist is missing"
+members=$(awk '
+    function clock_port(net,    hops) {
+        for (hops = 0; hops < 1000; hops++) {
+            if (net == "core_clk" || net == "reg_clk") return net
+            if (!(net in driver)) return ""
+            net = driver[net]
+        }
+        return ""
+    }
+    function report(text) {
+        problems = problems (problems == "" ? "" : "; ") text
+    }
+    function clean(name) {
+        sub(/^[ \t]+/, "", name)
+        sub(/[ \t]+$/, "", name)
+        sub(/^\\/, "", name)
+        return name
+    }
+    FNR == NR {
+        if ($1 == "flop") {
+            name = $2
+            gsub(/\\/, "", name)
+            listed[name] = 1
+        }
+        next
+    }
+    {
+        sub(/\/\/.*/, "")
+        statement = statement " " $0
+        if (index($0, ";") == 0) next
+        text = statement
+        statement = ""
+        sub(/^[ \t]+/, "", text)
+        split(text, words, /[ \t]+/)
+        master = words[1]
+        if (master !~ /^(SDFH|BUF|INV|HB|ICG)/) next
+        instance = clean(substr(text, length(master) + 1, index(text, "(") - length(master) - 1))
+        delete pins
+        while (match(text, /\.[A-Za-z0-9_]+\(/)) {
+            pin = substr(text, RSTART + 1, RLENGTH - 2)
+            text = substr(text, RSTART + RLENGTH)
+            pins[pin] = clean(substr(text, 1, index(text, ")") - 1))
+        }
+        if (master ~ /^SDFH/) {
+            flops[instance] = ("CLK" in pins) ? pins["CLK"] : ""
+        } else if (master ~ /^ICG/) {
+            if ("GCLK" in pins && "CLK" in pins) driver[pins["GCLK"]] = pins["CLK"]
+        } else if ("Y" in pins && "A" in pins) {
+            driver[pins["Y"]] = pins["A"]
+        }
+    }
+    END {
+        for (name in flops) {
+            total++
+            if (name ~ /^spare_/ && clock_port(flops[name]) == "") {
+                unused[name] = 1
+                spares++
+            } else if (!(name in listed)) {
+                if (missing++ < 3) shown = shown " " name
+            }
+        }
+        for (name in listed) {
+            if (name in unused) {
+                if (spares_listed++ < 3) shown_spares = shown_spares " " name
+            } else if (!(name in flops)) {
+                if (unknown++ < 3) shown_unknown = shown_unknown " " name
+            }
+        }
+        if (missing) report(missing " scan flops are on no chain (" substr(shown, 2) ")")
+        if (spares_listed) report(spares_listed " listed flops are unused spares (" substr(shown_spares, 2) ")")
+        if (unknown) report(unknown " listed flops are no scan flops of the netlist (" substr(shown_unknown, 2) ")")
+        printf "%d %d %s\n", total, spares, problems
+    }
+' "$chain_file" "$netlist") || fail "$netlist could not be read"
+read -r total spares problems <<< "$members"
+[ "${total:-0}" -gt 0 ] || fail "$netlist holds no SDFH scan flop"
+echo "scan-shift: $spares of $total scan flops are unused spares, left out of the chains"
+[ -z "$problems" ] || fail "$problems"
+
 # ---------------------------------------------------------------- sources
 
-[ -f "$netlist" ] || fail "$netlist is missing"
 sources=("$netlist")
 
 models=$(scripts/cell_models.sh $work/cells) || fail "the cell models could not be prepared"

@@ -4,6 +4,7 @@
 
 set slvt_max_pct 28.0
 set rvt_min_pct  35.0
+set spare_prefix spare_
 
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
@@ -22,6 +23,7 @@ set excluded_types   {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST END
 set excluded_masters {FILLER* DECAP* TAPCELL*}
 
 array set count {R 0 L 0 SL 0}
+array set spares {R 0 L 0 SL 0}
 array set skipped {}
 set unknown  {}
 set unplaced 0
@@ -48,6 +50,9 @@ foreach inst [$block getInsts] {
         continue
     }
     incr count($flavour)
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+        incr spares($flavour)
+    }
     if {![$inst isPlaced]} {
         incr unplaced
     }
@@ -82,6 +87,17 @@ set lvt_pct  [expr {100.0 * $count(L) / $total}]
 puts [format "vt_slvt_pct %.1f" $slvt_pct]
 puts [format "vt_lvt_pct %.1f" $lvt_pct]
 puts [format "vt_rvt_pct %.1f" $rvt_pct]
+
+# Mix without spares
+set spare_total [expr {$spares(R) + $spares(L) + $spares(SL)}]
+set rest [expr {$total - $spare_total}]
+puts [format "vt_spare_cells %d" $spare_total]
+puts [format "vt_cells_without_spares %d" $rest]
+if {$rest > 0} {
+    foreach {label flavour} {slvt SL lvt L rvt R} {
+        puts [format "vt_%s_pct_without_spares %.1f" $label [expr {100.0 * ($count($flavour) - $spares($flavour)) / $rest}]]
+    }
+}
 
 # ---------------------------------------------------------------- verdict
 
