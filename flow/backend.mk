@@ -16,9 +16,10 @@ CTS_INPUTS    = flow/cts_repair.tcl flow/hold_classes.tcl flow/corners.tcl flow/
 GROUTE_INPUTS = flow/groute.tcl flow/hold_classes.tcl flow/corners.tcl flow/summary.tcl flow/modes.tcl flow/parasitics.tcl \
                 $(FLOW_COMMON) $(CONSTRAINTS) $(STAMPS)/cts.sha
 ROUTE_INPUTS  = flow/route.tcl $(FLOW_COMMON) $(STAMPS)/groute.sha
-ECO_INPUTS    = flow/eco.tcl flow/eco_steps.tcl flow/eco_route.tcl flow/eco_route.sh flow/hold_classes.tcl flow/corners.tcl flow/summary.tcl flow/modes.tcl flow/parasitics.tcl \
+ECO_ROUTE     = flow/eco_route.sh flow/eco_export.tcl flow/eco_route.tcl flow/eco_import.tcl flow/eco_wires.tcl
+ECO_INPUTS    = flow/eco.tcl flow/eco_steps.tcl $(ECO_ROUTE) flow/hold_classes.tcl flow/corners.tcl flow/summary.tcl flow/modes.tcl flow/parasitics.tcl \
                 $(FLOW_COMMON) $(CONSTRAINTS) $(STAMPS)/route.sha
-ECO_NETS_INPUTS = flow/eco_nets.tcl flow/eco_steps.tcl flow/eco_route.tcl flow/eco_route.sh flow/extract.tcl flow/corners.tcl flow/summary.tcl \
+ECO_NETS_INPUTS = flow/eco_nets.tcl flow/eco_steps.tcl $(ECO_ROUTE) flow/extract.tcl flow/corners.tcl flow/summary.tcl \
                 flow/modes.tcl flow/parasitics.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(STAMPS)/eco.sha
 FINISH_INPUTS = flow/finish.tcl flow/layout_picture.py $(FLOW_COMMON) $(STAMPS)/eco_nets.sha
 VIEWS_INPUTS  = flow/views.tcl flow/model_ocv.tcl flow/signoff_derates.tcl flow/corners.tcl flow/parasitics.tcl $(FLOW_COMMON) \
@@ -68,8 +69,8 @@ $(BUILD)/6_1_groute.odb: $(STAMPS)/groute.sha | $(BUILD)/5_2_cts.odb
 $(BUILD)/6_2_route.odb: $(STAMPS)/route.sha | $(BUILD)/6_1_groute.odb
 	$(call run,6_2_route,$(OPENROAD) flow/route.tcl)
 
-# Each round routes in a session of its own, which starts again after a
-# DRT-1231 (flow/eco_route.tcl).
+# Each round routes only the nets that it opened, with every other wire
+# held (flow/eco_route.sh).
 $(BUILD)/6_3_eco.odb: $(STAMPS)/eco.sha | $(BUILD)/6_2_route.odb
 	$(call run,6_3_eco,$(OPENROAD) flow/eco.tcl)
 	$(call run,6_3_eco_route,flow/eco_route.sh eco $(BUILD_DIR)/6_3_eco_open.odb $(BUILD_DIR)/6_3_eco.odb)

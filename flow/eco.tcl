@@ -41,11 +41,11 @@ foreach pin [sta::all_registers -clock_pins] {
     }
 }
 
-# Detailed routing took 17 ps of setup at SS in run trial 1.1-b (+21.2 ps
-# on global routes, +4.3 ps extracted), so the ECO rounds keep the same
-# 20 ps in hand as the earlier repairs. Hold and the electrical limits
-# count the shift paths too.
-set setup_margin 20
+# The metal-only ECO on this base can add load but cannot repair setup,
+# and its floor is +20.5 ps at SS. Each round therefore repairs to 22 ps on
+# extracted parasitics, so that at least 21 ps remain after the round's own
+# reroute. Hold and the electrical limits count the shift paths too.
+set setup_margin 22
 set violations [llength $slow_clock_pins]
 foreach corner {SS FF} {
     if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] < $setup_margin} {

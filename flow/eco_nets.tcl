@@ -131,7 +131,8 @@ dict for {net_name loads} $slow_loads {
 
 # ---------------------------------------------------------------- hold and setup
 
-set setup_margin 20
+# The same 22 ps as the first round (flow/eco.tcl).
+set setup_margin 22
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 5
 open_shift_paths
 unset_dont_use [get_lib_cells {HB*_ASAP7*}]

@@ -1,15 +1,21 @@
 #!/bin/bash
 # ------------------------------------------------------------------
-# eco_route.sh: ECO detailed route, again after DRT-1231
+# eco_route.sh: route of an ECO round's changed nets
 # ------------------------------------------------------------------
 
-# Usage: eco_route.sh NAME OPEN_DB OUT_DB. Exit 2 from the route session
-# means DRT-1231, and the next attempt starts from the open database.
+# Usage: eco_route.sh NAME OPEN_DB OUT_DB [LAYERS]. Routes the nets that
+# the round opened on LAYERS (M2-M7 unless given), holding every other
+# wire, and starts again with the held wires of any violation released.
 set -u
 name=$1
 open_db=$2
 out_db=$3
-attempts=4
+layers=${4:-M2-M7}
+attempts=3
+flow_dir=$(cd "$(dirname "$0")" && pwd)
+run_tcl() {
+    openroad -no_init -no_splash -exit "$flow_dir/$1"
+}
 
 if [ ! -f "$open_db" ]; then
     test -f "$out_db" || { echo "$name: neither $open_db nor $out_db exists" >&2; exit 1; }
@@ -17,22 +23,24 @@ if [ ! -f "$open_db" ]; then
     exit 0
 fi
 
-rm -f "$BUILD_DIR/reports/${name}_no_access.txt" "$out_db"
+export ECO_NAME=$name ECO_OPEN=$open_db ECO_OUT=$out_db ECO_LAYERS=$layers
+export ECO_HOLD_TOP=${layers#*-} ECO_WORK=$BUILD_DIR/eco_route/$name
+test -f "$ECO_WORK/changed.txt" || { echo "$name: $ECO_WORK/changed.txt is missing" >&2; exit 1; }
+rm -f "$ECO_WORK/release.txt" "$ECO_WORK/routed.def" "$out_db"
+
 for attempt in $(seq 1 $attempts); do
     echo "$name: route attempt $attempt of $attempts"
-    if [ "$attempt" -eq "$attempts" ]; then
-        export ECO_CLEAR_ALL=1
-    fi
-    ECO_NAME=$name ECO_OPEN=$open_db ECO_OUT=$out_db \
-        openroad -no_init -no_splash -exit "$(dirname "$0")/eco_route.tcl"
+    run_tcl eco_export.tcl || exit 1
+    run_tcl eco_route.tcl
     status=$?
     if [ "$status" -eq 0 ]; then
+        run_tcl eco_import.tcl || exit 1
         test -f "$out_db" || { echo "$name: $out_db was not written" >&2; exit 1; }
         exit 0
     fi
-    if [ "$status" -ne 2 ]; then
+    if [ "$status" -ne 3 ]; then
         exit "$status"
     fi
 done
-echo "$name: DRT-1231 in each of $attempts attempts" >&2
+echo "$name: router violations left after $attempts attempts" >&2
 exit 1

@@ -1,81 +1,105 @@
 # ------------------------------------------------------------------
-# eco_route.tcl: detailed route of an ECO round
+# eco_route.tcl: detailed route of an ECO round's open nets
 # ------------------------------------------------------------------
 
-source [file join [file dirname [info script]] settings.tcl]
+# Runs in a session of its own, read from DEF. Every net that keeps its
+# wires is made special, with those wires as its special wiring, so that
+# the router routes only the open nets and moves nothing else. Made so in
+# a session read from the database, the router crashed.
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set work         $::env(ECO_WORK)
+set name         $::env(ECO_NAME)
 set_thread_count 8
 
-# The round ECO_NAME reads its open database ECO_OPEN and writes ECO_OUT.
-set name    $::env(ECO_NAME)
-set reports $build_dir/reports
-read_db $::env(ECO_OPEN)
-set_routing_layers -signal $signal_layers -clock $clock_layers
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeram_256x128.lef
+read_def $work/open.def
 set block [ord::get_db_block]
 
-# ---------------------------------------------------------------- earlier attempts
+# ---------------------------------------------------------------- held wires
 
-# The router can stop with DRT-1231 on a pin of a cell that the round did
-# not touch (an SI pin in run trial 1.1-b, 39 um from every changed cell).
-# Each attempt then starts again from the open database in a new session,
-# with the signal wires of every such cell taken out as well. Clock wires
-# stay, since rerouting a clock net left spacing errors against the rails.
-# The last attempt takes out every wire and keeps the global routes.
-set no_access_file $reports/${name}_no_access.txt
-set no_access {}
-if {[file exists $no_access_file]} {
-    set stream [open $no_access_file]
-    set no_access [split [string trim [read $stream]] "\n"]
-    close $stream
-}
+source [file join [file dirname [info script]] eco_wires.tcl]
+set route_nets [read_route_nets $work/route_nets.txt]
 
-set cleared 0
-if {[info exists ::env(ECO_CLEAR_ALL)]} {
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
-        }
+set held 0
+set shapes 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
     }
-} else {
-    foreach inst_name $no_access {
+    if {[dict exists $route_nets [$net getName]]} {
+        error "$name: net [$net getName] to be routed still has wires"
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape [wire_shapes $wire] {
+        if {[lindex $shape 0] eq "via"} {
+            lassign $shape - via x y
+            odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+            lassign $shape - layer x0 y0 x1 y1
+            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+        }
+        incr shapes
+    }
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    incr held
+}
+puts "$name: $held nets held with $shapes shapes, [dict size $route_nets] nets to route"
+
+# ---------------------------------------------------------------- route
+
+set_routing_layers -signal $::env(ECO_LAYERS) -clock $::env(ECO_LAYERS)
+global_route -congestion_report_file $work/congestion.rpt
+
+# The first two passes visit the whole block. A round that has not
+# converged by the twentieth will not, and starts again with the held
+# wires in its violations released.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $work/drc.rpt -droute_end_iter 20 -verbose 1} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+    if {[regexp {Pin (\S+)/[^/\s]+ does not have access point} $log -> inst_name]} {
+        puts "$name: DRT-1231 on $inst_name"
+        set stream [open $work/release.txt a]
         set inst [$block findInst $inst_name]
         if {$inst eq "NULL"} {
             error "$name: $inst_name of DRT-1231 not found"
         }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr cleared
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                puts $stream [$net getName]
             }
         }
-    }
-}
-puts "$name: [llength $no_access] cells without access before, wires of $cleared nets taken out"
-
-# ---------------------------------------------------------------- detailed route
-
-# The round must leave no router violation, since nothing later repairs one.
-utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1} message]
-set log [utl::teeStringEnd]
-if {$failed} {
-    if {[regexp {Pin (\S+)/[^/\s]+ does not have access point} $log -> inst_name]} {
-        set stream [open $no_access_file a]
-        puts $stream $inst_name
         close $stream
-        puts "$name: DRT-1231 on $inst_name"
-        exit 2
+        exit 3
     }
     error $message
 }
 
-set stream [open $reports/${name}_drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $stream]]
+set stream [open $work/drc.rpt]
+set report [read $stream]
 close $stream
+set violations [regexp -all -line {^violation type:} $report]
 if {$violations} {
-    error "$name: $violations router violations left (report $reports/${name}_drc.rpt)"
+    set released {}
+    foreach {- net_name} [regexp -all -inline {net:(\S+)} $report] {
+        if {![dict exists $route_nets $net_name]} {
+            dict set released $net_name 1
+        }
+    }
+    set stream [open $work/release.txt a]
+    foreach net_name [dict keys $released] {
+        puts $stream $net_name
+    }
+    close $stream
+    puts "$name: $violations router violations, [dict size $released] held nets in them released for the next attempt"
+    exit 3
 }
 
-check_antennas -report_file $reports/${name}_antennas.txt
-write_db $::env(ECO_OUT)
+write_def $work/routed.def
