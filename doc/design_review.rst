@@ -13,7 +13,9 @@ and the plan was fixed. The table below was made before design work began. Rows 
 to DR-10 come from a second reading of the plan and were fixed in the same way.
 Rows DR-11 to DR-17 come from one reading of the release 1.1 plan (clock tree
 and hold recovery), made with the requirements, the plan and the run records of
-release 1.0.
+release 1.0. Rows DR-18 to DR-22 come from one reading of the release 1.2 plan
+(spare cells and a metal-only functional ECO), made in the same way with the run
+records of release 1.1.
 
 2. Findings
 ===========
@@ -202,3 +204,53 @@ are named by their plusargs.
      - Views, the latency table of both instances and the recorded figures are
        issued again.
      - The rebuilt and record checks of the release 1.1 run.
+   * - DR-18
+     - High
+     - A used spare flop renamed to its RTL register (spare_17_flop_0 becoming
+       u_regs.stop_on_error) counts in the frozen check as one cell removed and
+       one added, although neither master nor place changed, so the ECO's goal
+       of no cell added or removed fails.
+     - Used spares keep their instance names. The output nets of the two new
+       registers take the RTL names, and crossings, equivalence and the chain
+       list find the registers by them.
+     - ECO sign-off: frozen check with cells_added, cells_removed and
+       cells_moved at 0, and equivalence and crossings on the ECO netlist.
+   * - DR-19
+     - Medium
+     - The base's post-route rounds repaired setup only below 20 ps. A base
+       that ends its rounds at +20.2 ps is left alone and fails the +20.5 ps
+       floor, and the metal-only ECO can add load but cannot repair setup.
+     - Both post-route rounds repair setup to 22 ps at SS on extracted
+       parasitics, so that at least 21 ps remain after each round's reroute.
+     - Base run record: setup at SS after each post-route round and at
+       sign-off, and ECO sign-off setup at SS.
+   * - DR-20
+     - Medium
+     - Spare scan flops with SI and SE tied low stop stitching, re-stitching
+       counts fewer chained flops than placed, and after the ECO the chain
+       check finds scan flops on no chain.
+     - Spares carry the prefix spare\_. Stitching, re-stitching and the chain
+       checks leave unused spares out and print their count, and every other
+       flop is on a chain.
+     - Scan shift simulation and chain-order check on the base and on the ECO
+       netlist, with the count of unused spares printed.
+   * - DR-21
+     - Medium
+     - Recovery writes of 0x2 and then 0x1 leave STOP_ON_ERROR at 0 and ERROR
+       at 1, so the next misframed frame runs as counted, and a CTRL write
+       repeated after a register-port reset sets ENABLE again after a
+       clearing.
+     - A CTRL write sets all three bits. The recovery writes keep bit 2 (0x6,
+       then 0x5) and clear ERROR. The interface lists a CTRL write performed
+       or repeated after a clearing with its outcome, and software reads ERROR
+       before it repeats one.
+     - Patched bench: recovery with STOP_ON_ERROR kept and ERROR cleared, and a
+       CTRL write repeated after a register-port reset that follows a
+       clearing.
+   * - DR-22
+     - Medium
+     - A 30 um grid over the rows (about 22,500 um2 once the SRAMs and halos
+       are taken from 35,491 um2 of core) gives about 25 clusters, not 40.
+     - The pitch is derived from the row area, sqrt(area / 40), about 24 um.
+     - Base run record: spare cluster count, pitch and cells, with placed
+       cells and area with and without spares.

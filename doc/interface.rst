@@ -134,6 +134,7 @@ Framing is by count. A frame is 512 grid beats followed by 2,048 beats for each
 of S0 to S7, 16,896 beats in all. s_axis_tlast must be 1 exactly on grid beat 511
 and on step beat 2047 of each step. A tlast on any other beat, or a missing tlast
 on one of those beats, sets ERROR bit 0, and the beat is processed as counted.
+While CTRL.STOP_ON_ERROR is 1 the error also stops the ingress (section 3.5).
 STATUS.PASS and STATUS.BEAT give the position of the next beat to be accepted.
 While CTRL.DISCARD is 1 no framing is checked.
 
@@ -146,6 +147,34 @@ CTRL.DISCARD makes the ingress accept every offered beat and drop it, and holds
 the pass and beat counters at grid beat 0. DISCARD wins over ENABLE. Setting
 DISCARD in mid-frame abandons the frame at the ingress, and the beats accepted
 before it still complete at the egress.
+
+While CTRL.STOP_ON_ERROR is 1, a framing error clears ENABLE at the core_clk edge
+at which it sets ERROR bit 0, also when that bit is already 1. Whether an error
+clears ENABLE depends on the value that STOP_ON_ERROR holds before that edge. The
+framing error and s_axis_tready both come from registers, so the ingress can
+still take a beat at each of the two edges after the erroneous beat's handshake.
+These beats are processed and checked as counted, and a framing error on one of
+them clears ENABLE again. The edges are listed below, counted from the erroneous
+beat's handshake (edge 0), for the case in which ENABLE is 1, DISCARD is 0 and
+no CTRL write is performed at edges 0 to 2.
+
+======  =========================================================  ==================================
+Edge    Inside the block                                           s_axis_tready after
+======  =========================================================  ==================================
+0       Erroneous beat taken, its framing error registered         1 if the skid register has room
+1       ERROR bit 0 set and ENABLE cleared. A beat is taken if     1 if s_axis_tvalid was 1 and the
+        s_axis_tvalid and s_axis_tready are 1                      skid register has room
+2       A beat is taken if s_axis_tvalid and s_axis_tready are 1   0
+3 on    No beat taken                                              0 until a CTRL write sets ENABLE
+                                                                   or DISCARD
+======  =========================================================  ==================================
+
+At most two beats therefore follow the erroneous one. With s_axis_tvalid at 1 at
+edges 1 and 2 and room in the skid register at edges 0 and 1, exactly two follow,
+at edges 1 and 2, and STATUS.PASS and STATUS.BEAT then give the third beat after
+the erroneous one. No framing is checked while DISCARD is 1, so STOP_ON_ERROR has
+no effect then. A frame stopped in this way is resumed or abandoned as section 9
+gives.
 
 4. Egress Stream
 ================
@@ -238,9 +267,11 @@ cycles after R1.
 ----------------
 
 The core performs an access once, at one core_clk edge, on the register at
-reg_addr. Reads have no side effects and writes are idempotent, so an access
-repeated after a reset leaves the same state. A read returns the register's value
-at the edge at which it is performed.
+reg_addr. Reads have no side effects. A write repeated after a reset leaves the
+state that one write leaves, unless the block has changed the register in
+between. Section 7 gives the two cases, a CTRL write after a framing error has
+cleared ENABLE and a clearing write to ERROR after a new framing error. A read
+returns the register's value at the edge at which it is performed.
 
 6. Registers
 ============
@@ -250,7 +281,8 @@ at the edge at which it is performed.
 
 The registers are 32 bits wide, live in the core domain and are word-addressed by
 reg_addr. They are listed below with their reset values, which they take at a
-core reset. A register-port reset changes no register.
+core reset. A register-port reset changes no register. The map is that of
+release 1.2, which adds CTRL bit 2 to the map of release 1.1.
 
 =============  ========  ========  ==============================================
 Address        Name      Access    Reset value
@@ -283,14 +315,18 @@ Bits   Field     Value       Meaning
 
 CTRL controls the ingress. Its fields are listed below.
 
-=====  ========  =====  ==================================================================
-Bits   Field     Reset  Meaning
-=====  ========  =====  ==================================================================
-0      ENABLE    0      The ingress accepts beats while this bit is 1
-1      DISCARD   0      The ingress accepts and drops every beat, checks no framing and
-                        holds the counters at grid beat 0. Wins over ENABLE
-31:2   reserved  0
-=====  ========  =====  ==================================================================
+=====  =============  =====  ==================================================================
+Bits   Field          Reset  Meaning
+=====  =============  =====  ==================================================================
+0      ENABLE         0      The ingress accepts beats while this bit is 1
+1      DISCARD        0      The ingress accepts and drops every beat, checks no framing and
+                             holds the counters at grid beat 0. Wins over ENABLE
+2      STOP_ON_ERROR  0      A framing error clears ENABLE while this bit is 1 (section 3.5)
+31:3   reserved       0
+=====  =============  =====  ==================================================================
+
+A write to CTRL sets all three fields from reg_wdata[2:0]. In release 1.1 bit 2
+is reserved, and with bit 2 at 0 the block acts as release 1.1 does.
 
 6.4 STATUS (0x02)
 -----------------
@@ -354,6 +390,17 @@ below with its outcome, or with the statement that the order is free.
 Case                                                      Outcome
 ========================================================  ===========================================================
 Clearing write to ERROR bit 0 with a new framing error    In the same core cycle the error wins and the bit stays 1
+Clearing write to ERROR repeated after a new framing      The repeated write clears the new error as well
+error
+CTRL write with a framing error that clears ENABLE        In the same core cycle the error wins for ENABLE, which
+                                                          becomes 0. DISCARD and STOP_ON_ERROR take the written
+                                                          values, and the written STOP_ON_ERROR applies to errors
+                                                          at later edges
+CTRL write performed or repeated after a framing error    The write takes effect as written. With ENABLE at 1 the
+has cleared ENABLE                                        ingress accepts beats again and the misframed frame
+                                                          continues as counted, with ERROR bit 0 still 1. Software
+                                                          therefore reads ERROR before it repeats a CTRL write, and
+                                                          recovers as in section 9 if bit 0 is 1
 CTRL written with ENABLE and DISCARD both 1               DISCARD wins. Beats are accepted and dropped, and the
                                                           counters stay at grid beat 0
 CTRL.ENABLE cleared in mid-frame                          Acceptance pauses. No beat is accepted after reg_ack of
@@ -373,7 +420,8 @@ Grid beat 0 while the previous frame's S7 is writing      The beat waits in the 
                                                           have been written
 Read of STATUS, ERROR or FRAMES during an update          The read returns the value before or after the update.
                                                           The order is free
-Framing mismatch while DISCARD is 1                       Not checked. ERROR is unchanged
+Framing mismatch while DISCARD is 1                       Not checked. ERROR and ENABLE are unchanged, whatever
+                                                          STOP_ON_ERROR holds
 Write to a read-only or unmapped address                  Ignored, and acknowledged as usual with reg_rdata at 0
 Register access while the block is idle                   The clock runs for the whole handshake, and reg_ack rises
                                                           and falls as in section 5
@@ -384,7 +432,8 @@ Register access during a core reset                       If the core has not ac
                                                           data
 Register-port reset during an access                      The core performs the original access or none, never one
                                                           with a mixed address or data. reg_ack is 0 from e2. The
-                                                          requester repeats the access
+                                                          requester repeats the access. A repeated CTRL write or
+                                                          clearing write to ERROR has the outcome given above
 Core reset during an ingress or egress transfer           A transfer can complete at e2 at the latest. From e2 on,
                                                           s_axis_tready and m_axis_tvalid are 0
 Core and register-port resets together                    Each acts as alone. An access in progress is performed
@@ -470,23 +519,34 @@ After a register-port reset ends, the register side is idle with the returned
 acknowledge at 0. A request raised in the first cycle, or held through the reset,
 is loaded at r3 at the earliest and then proceeds as in section 5.
 
-9. Recovery After a Core Reset
-==============================
+9. Recovery After a Core Reset or a Framing Error
+=================================================
 
 A core reset in mid-frame leaves the source holding a beat of the abandoned frame,
 with the rest of that frame behind it. Taken as it is, that stale beat would
-become grid beat 0 of the next frame and shift every later pass by one beat.
-Software therefore recovers in these steps:
+become grid beat 0 of the next frame and shift every later pass by one beat. A
+framing error that has cleared ENABLE (section 3.5) leaves the source in the same
+state, holding the first beat that was not accepted. Software recovers from
+either in these steps:
 
-1. Write CTRL with DISCARD at 1 and ENABLE at 0 (0x00000002). Every offered beat
-   is then accepted and dropped.
+1. Write CTRL with DISCARD at 1, ENABLE at 0 and STOP_ON_ERROR at 1
+   (0x00000006). Every offered beat is then accepted and dropped.
 2. Wait until the source has delivered the rest of the abandoned frame. The block
-   counts nothing while DISCARD is 1, so the end of that frame is known from the
-   source.
-3. Clear DISCARD and set ENABLE. One write of 0x00000001 to CTRL does both. The
-   next accepted beat is grid beat 0 of a new frame.
+   counts and checks nothing while DISCARD is 1, so the end of that frame is known
+   from the source.
+3. Clear ERROR bit 0 with a write of 0x00000001 to ERROR.
+4. Clear DISCARD and set ENABLE, with STOP_ON_ERROR kept at 1. One write of
+   0x00000005 to CTRL does this. The next accepted beat is grid beat 0 of a new
+   frame.
 
-ERROR was cleared by the reset and no framing is checked while DISCARD is 1, so
-ERROR reads 0 after these steps. The same steps abandon a frame without a reset.
-There the accepted beats of the abandoned frame still leave the egress, and
-STATUS reads BUSY and HELD at 0 once they have.
+Because a CTRL write sets all three of its bits (section 6.3), the writes of
+steps 1 and 4 carry STOP_ON_ERROR. Software that runs with STOP_ON_ERROR at 0
+writes 0x00000002 and 0x00000001 to CTRL instead. ERROR reads 0 after these
+steps. The same steps abandon a frame without a reset or a framing error. There
+the accepted beats of the abandoned frame still leave the egress, and STATUS
+reads BUSY and HELD at 0 once they have.
+
+A frame whose ingress a framing error has stopped can be resumed instead of
+abandoned. A write of 0x00000005 to CTRL, with STOP_ON_ERROR kept, sets ENABLE
+again, and the frame resumes with the next beat as counted. ERROR bit 0 stays 1
+until a write clears it, and a later framing error clears ENABLE again.

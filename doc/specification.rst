@@ -131,7 +131,8 @@ is 1 on beat 2047 of each step.
 Ingress framing is by count. s_axis_tlast must be 1 exactly on the last beat of
 each pass (grid beat 511 and step beat 2047). A tlast on any other beat, or a
 missing one, sets bit 0 of the ERROR register, and the beat is processed as
-counted.
+counted. While CTRL.STOP_ON_ERROR is 1 the error also stops the ingress
+(section 4).
 
 4. Pass Sequencing and Drain Interlock
 ======================================
@@ -167,13 +168,25 @@ the next frame is then written only after the beats that were accepted before
 the DISCARD have been written. After a core reset the pipeline is empty and no
 wait applies.
 
-Acceptance at the ingress is controlled by CTRL.ENABLE and CTRL.DISCARD. While
-ENABLE is 0, acceptance pauses and the frame resumes with the next beat when
-ENABLE is set again. While DISCARD is 1, the ingress accepts every offered beat
-and drops it, checks no framing and holds the pass and beat counters at grid
-beat 0. DISCARD wins over ENABLE. Setting DISCARD in mid-frame abandons the frame
-at the ingress, and beats already accepted still complete at the egress. The
-rules at the ports are given in the Interface Specification, sections 3 and 7.
+Acceptance at the ingress is controlled by CTRL.ENABLE, CTRL.DISCARD and
+CTRL.STOP_ON_ERROR. While ENABLE is 0, acceptance pauses and the frame resumes
+with the next beat when ENABLE is set again. While DISCARD is 1, the ingress
+accepts every offered beat and drops it, checks no framing and holds the pass and
+beat counters at grid beat 0. DISCARD wins over ENABLE. Setting DISCARD in
+mid-frame abandons the frame at the ingress, and beats already accepted still
+complete at the egress.
+
+While STOP_ON_ERROR is 1, a framing error clears ENABLE in the core cycle in
+which it sets ERROR bit 0, so the ingress stops taking beats of a misframed frame
+instead of processing the rest as counted. The bit is added in release 1.2
+because a fault on the NoC bridge that feeds the ingress would otherwise send a
+whole misframed frame through the block. The error flag and the ingress ready are
+both registered, so the beats offered right after the erroneous one can still be
+accepted and processed. No framing is checked while DISCARD is 1, so
+STOP_ON_ERROR has no effect then. The rules at the ports, the beats still
+accepted and the meeting of a CTRL write with a clearing are given in the
+Interface Specification, sections 3 and 7, and the recovery of a stopped frame in
+its section 9.
 
 5. Units and Pipeline
 =====================
@@ -491,8 +504,11 @@ are loaded only when a new request is raised, which happens only after the
 returned acknowledge has been seen low, so the core never sees them change under
 a request. The core keeps its registers and the frame in progress, sees the
 request fall and drops its acknowledge. The core therefore performs either the
-original access or none. Reads have no side effects and writes are idempotent,
-so the requester can repeat the access after the reset.
+original access or none, and the requester repeats the access after the reset.
+Reads have no side effects. A repeated write leaves the state that one write
+leaves unless the block has changed the register in between, as STOP_ON_ERROR
+does to CTRL.ENABLE. The outcomes are listed in the Interface Specification,
+section 7.
 
 9.6 Crossings
 -------------
@@ -519,14 +535,16 @@ such exception carries its reason in the constraints.
 ================
 
 The registers are 32 bits wide, live in the core domain and are word-addressed by
-reg_addr. The map is listed below. Fields, reset values and the outcome of every
-access are given in the Interface Specification, section 6.
+reg_addr. The map is that of release 1.2, which adds CTRL bit 2 (STOP_ON_ERROR)
+to the map of release 1.1, and is listed below. Fields, reset values and the
+outcome of every access are given in the Interface Specification, section 6.
 
 =========  =========  ========  =============================================================
 Address    Name       Access    Contents
 =========  =========  ========  =============================================================
 0x00       ID         RO        {24'h4F4644, LANES[7:0]}
-0x01       CTRL       RW        Bit 0 ENABLE, bit 1 DISCARD, other bits read 0, reset 0
+0x01       CTRL       RW        Bit 0 ENABLE, bit 1 DISCARD, bit 2 STOP_ON_ERROR, other bits
+                                read 0, reset 0
 0x02       STATUS     RO        [0] BUSY, [7:4] PASS and [18:8] BEAT of the next ingress beat,
                                 [28:24] HELD egress beats, other bits 0
 0x03       ERROR      RW1C      Bit 0 framing error, sticky
@@ -538,8 +556,9 @@ BUSY is 1 from the first accepted grid beat of a frame until S7's last block is
 written, and while the pipeline holds data. A frame abandoned by DISCARD or by a
 core reset ends at that point. HELD counts the beats in the egress FIFO and the
 output register (0 to 20). A framing error in the same core cycle as a write of 1
-to ERROR bit 0 wins, so the bit stays 1. Reads have no side effects and writes are
-idempotent.
+to ERROR bit 0 wins, so the bit stays 1. A CTRL write sets all three CTRL bits.
+Reads have no side effects, and the outcome of a repeated write is given in
+section 9.5.
 
 11. Clock Gating and Idle Power
 ===============================
