@@ -37,7 +37,7 @@ SYNTH_INPUTS = $(RTL) flow/config.mk flow/synth.tcl constraints/func.sdc constra
 SCAN_INPUTS  = flow/scan.tcl $(FLOW_COMMON) $(BUILD)/synth/ofd.v
 FLOOR_INPUTS = flow/floorplan.tcl $(FLOW_COMMON) $(STAMPS)/scan.sha
 PDN_INPUTS   = flow/pdn.tcl $(FLOW_COMMON) $(STAMPS)/floorplan.sha
-PLACE_INPUTS = flow/place.tcl flow/parasitics.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(STAMPS)/pdn.sha
+PLACE_INPUTS = flow/place.tcl flow/spares.tcl flow/parasitics.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(STAMPS)/pdn.sha
 REPORT_INPUTS = flow/place_report.tcl flow/picture.py $(STAMPS)/place.sha
 
 # A stamp holds the hash of its stage's inputs and of the stamp before it.
@@ -143,32 +143,47 @@ include flow/backend.mk
 
 # ---------------------------------------------------------------- sign-off
 
-# A release run starts from an empty build folder, builds every stage to the
-# views and runs the sign-off command and the project's own checks.
-.PHONY: signoff own-checks
+# A release run starts from empty build folders, builds the base and the
+# ECO to their views and runs both sign-off runs and the own checks on both
+# layouts.
+.PHONY: signoff own-checks own-checks-eco
 signoff:
-	rm -rf $(BUILD) build/signoff/ofd
-	$(MAKE) --no-print-directory backend
+	rm -rf $(BUILD) $(ECO_BUILD) build/signoff/ofd build/signoff/ofd_eco
+	$(MAKE) --no-print-directory backend eco-backend
 	status=0; \
 	signoff run signoff/ofd.toml -j $(SIGNOFF_J) || status=1; \
+	signoff run signoff/ofd_eco.toml -j $(SIGNOFF_J) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k own-checks-eco || status=1; \
 	exit $$status
 
+# The own checks of one level: its build folder, its RTL and the floorplan
+# that its abstract is checked against. The ECO keeps the base's floorplan.
+define own_checks
+	scripts/xcheck.sh --rtl $(2)
+	scripts/xcheck.sh $(1)/views/ofd.v
+	scripts/scan_shift.sh $(1)/views/ofd.v $(1)/scan_chains.txt
+	scripts/check_chain_order.py $(1)/views/ofd.v $(1)/scan_chains.txt
+	$(OPENROAD) -db $(1)/final/ofd.odb scripts/vt_mix.tcl
+	scripts/idle_power.sh $(1)/views/ofd.v $(1)/views/ofd_SS.spef
+	scripts/check_abstract.sh $(1)/views $(1)/final $(3)
+endef
+
 own-checks:
-	scripts/xcheck.sh
-	scripts/xcheck.sh $(BUILD)/views/ofd.v
-	scripts/scan_shift.sh $(BUILD)/views/ofd.v $(BUILD)/scan_chains.txt
-	scripts/check_chain_order.py $(BUILD)/views/ofd.v $(BUILD)/scan_chains.txt
-	$(OPENROAD) -db $(BUILD)/final/ofd.odb scripts/vt_mix.tcl
-	scripts/idle_power.sh $(BUILD)/views/ofd.v $(BUILD)/views/ofd_SS.spef
-	scripts/check_abstract.sh $(BUILD)/views $(BUILD)/final $(BUILD)/2_floorplan.odb
+	$(call own_checks,$(BUILD),rtl,$(BUILD)/2_floorplan.odb)
+
+own-checks-eco: eco-rtl
+	$(call own_checks,$(ECO_BUILD),$(ECO_BUILD)/src/rtl,$(BUILD)/2_floorplan.odb)
 
 # ---------------------------------------------------------------- continuous integration
 
 
-.PHONY: ci bench early xcheck
+.PHONY: ci bench bench-eco early xcheck
 bench:
 	signoff run signoff/ofd.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(SIGNOFF_J)
+
+bench-eco: eco-rtl
+	signoff run signoff/ofd_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench-eco -j $(SIGNOFF_J)
 
 early: ci-flow
 	signoff run signoff/ofd.toml --early $(BUILD)/4_1_global.odb --out build/signoff/early -j $(SIGNOFF_J)
@@ -176,7 +191,7 @@ early: ci-flow
 xcheck:
 	scripts/xcheck.sh
 
-ci: bench check-lanes xcheck early
+ci: bench bench-eco check-lanes xcheck early
 
 # ---------------------------------------------------------------- abstract check and unit picture
 
@@ -190,3 +205,5 @@ check-abstract:
 floorplan-picture:
 	@test -f $(BUILD)/final/ofd.odb || { echo "floorplan-picture: $(BUILD)/final/ofd.odb is missing" >&2; exit 1; }
 	$(PYTHON) flow/unit_picture.py $(BUILD)/final/ofd.odb doc/floorplan.png
+include flow/eco_rtl.mk
+include flow/eco_layout.mk

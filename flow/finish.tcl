@@ -4,7 +4,13 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $build_dir/6_4_eco_nets.odb
+# The base finishes its second ECO round, and the functional ECO its own
+# stage (FINISH_FROM).
+set finish_from 6_4_eco_nets
+if {[info exists ::env(FINISH_FROM)]} {
+    set finish_from $::env(FINISH_FROM)
+}
+read_db $build_dir/$finish_from.odb
 
 set final_dir $build_dir/final
 file mkdir $final_dir

@@ -101,15 +101,8 @@ reason = "held read data, loaded on reg_clk only when the synchronized acknowled
 
 # ---------------------------------------------------------------- hand-off views
 
-# The abstracts that chip integration reads are committed in views/ and must
-# equal the ones that the build has just made.
-[[rebuilt]]
-committed = "views/ofd.lef"
-built     = "build/ofd/views/ofd.lef"
-
-[[rebuilt]]
-committed = "views/ofd_*.lib"
-built     = "build/ofd/views/ofd_*.lib"
+# The hand-off views of release 1.2 are those of the ECO (signoff/ofd_eco.toml),
+# so the base has none of its own.
 
 # ---------------------------------------------------------------- further bench runs
 
