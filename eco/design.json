@@ -34,16 +34,16 @@
     "plusargs": [
       "+test=throughput",
       "+test=latency",
-      "+test=divergent +seed=1",
-      "+test=extreme +seed=2",
-      "+test=backpressure +seed=12",
       "+test=framing",
       "+test=registers",
       "+test=reset_core +seed=4",
       "+test=reset_reg +seed=5",
       "+test=reset_both +seed=6",
       "+test=idle",
-      "+test=stale"
+      "+test=stale",
+      "+test=stop_on_error",
+      "+test=stop_recovery",
+      "+test=stop_resets"
     ]
   },
   "spec": "doc/specification.rst",

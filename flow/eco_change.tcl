@@ -389,8 +389,17 @@ close $stream
 
 # Every net whose pins changed loses its wires, and flow/eco_route.sh
 # routes them with all other wires held.
+set old_layers {}
 dict for {name net} $changed_nets {
     if {[$net getWire] ne "NULL"} {
+        foreach shape [wire_shapes [$net getWire]] {
+            if {[lindex $shape 0] eq "via"} {
+                dict incr old_layers [[[lindex $shape 1] getTopLayer] getName]
+                dict incr old_layers [[[lindex $shape 1] getBottomLayer] getName]
+            } else {
+                dict incr old_layers [[lindex $shape 1] getName]
+            }
+        }
         odb::dbWire_destroy [$net getWire]
     }
 }
@@ -402,6 +411,7 @@ close $stream
 
 set stream [open $build_dir/reports/eco_change.txt w]
 puts $stream "eco_change: [dict size $used] spares used, [dict size $changed_nets] nets changed"
+puts $stream "eco_change: wires taken out on [join [lsort [dict keys $old_layers]] {, }]"
 dict for {name record} $used {
     lassign $record kind near distance
     puts $stream [format "spare %-24s %-6s next to %-40s %6.2f um" $name $kind $near $distance]

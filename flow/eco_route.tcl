@@ -57,10 +57,11 @@ set_routing_layers -signal $::env(ECO_LAYERS) -clock $::env(ECO_LAYERS)
 global_route -congestion_report_file $work/congestion.rpt
 
 # The first two passes visit the whole block. A round that has not
-# converged by the twentieth will not, and starts again with the held
-# wires in its violations released.
+# converged by the fortieth will not (the base's first round was at 4
+# violations after twenty), and starts again with the held wires in its
+# violations released.
 utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $work/drc.rpt -droute_end_iter 20 -verbose 1} message]
+set failed [catch {detailed_route -output_drc $work/drc.rpt -droute_end_iter 40 -verbose 1} message]
 set log [utl::teeStringEnd]
 if {$failed} {
     if {[regexp {Pin (\S+)/[^/\s]+ does not have access point} $log -> inst_name]} {

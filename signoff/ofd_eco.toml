@@ -140,3 +140,12 @@ built     = "build/ofd-eco/views/ofd_*.lib"
 top      = "ofd_tb"
 files    = ["build/ofd-eco/src/tb/models/fakeram_256x128.v", "build/ofd-eco/src/tb/ofd_tb.sv"]
 plusargs = ["+test=backpressure +seed=3"]
+
+# The ECO's bench holds the three runs of the STOP_ON_ERROR change
+# (Interface Specification, sections 3.5, 6.3, 7 and 9) within the limit of
+# twelve, so three datapath runs, which the change does not reach and which
+# the base's bench counts at its release, run here as further runs.
+[[extra_bench]]
+top      = "ofd_tb"
+files    = ["build/ofd-eco/src/tb/models/fakeram_256x128.v", "build/ofd-eco/src/tb/ofd_tb.sv"]
+plusargs = ["+test=divergent +seed=1", "+test=extreme +seed=2", "+test=backpressure +seed=12"]
