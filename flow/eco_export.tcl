@@ -79,6 +79,7 @@ foreach name [read_list $work/changed.txt] {
     }
     lappend boxes [$inst getBBox]
 }
+set kept [read_list $work/keep.txt]
 set pin_layers {M1 M2}
 set bin 5000
 set bins {}
@@ -134,7 +135,7 @@ foreach net [$block getNets] {
             break
         }
     }
-    if {$hit} {
+    if {$hit && [$net getName] ni $kept} {
         incr neighbours [release $net neighbour]
     }
 }

@@ -5,7 +5,7 @@
 
 # Usage: eco_route.sh NAME OPEN_DB OUT_DB [LAYERS]. Routes the nets that
 # the round opened on LAYERS (M2-M7 unless given), holding every other
-# wire, and starts again with the held wires of any violation released.
+# wire, and starts again with the nets of any violation released or kept.
 set -u
 name=$1
 open_db=$2
@@ -26,7 +26,7 @@ fi
 export ECO_NAME=$name ECO_OPEN=$open_db ECO_OUT=$out_db ECO_LAYERS=$layers
 export ECO_HOLD_TOP=${layers#*-} ECO_WORK=$BUILD_DIR/eco_route/$name
 test -f "$ECO_WORK/changed.txt" || { echo "$name: $ECO_WORK/changed.txt is missing" >&2; exit 1; }
-rm -f "$ECO_WORK/release.txt" "$ECO_WORK/routed.def" "$out_db"
+rm -f "$ECO_WORK/release.txt" "$ECO_WORK/keep.txt" "$ECO_WORK/routed.def" "$out_db"
 
 for attempt in $(seq 1 $attempts); do
     echo "$name: route attempt $attempt of $attempts"

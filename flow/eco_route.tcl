@@ -87,11 +87,16 @@ set stream [open $work/drc.rpt]
 set report [read $stream]
 close $stream
 set violations [regexp -all -line {^violation type:} $report]
+# A held net in a violation is released, and a released neighbour in one
+# keeps its wires next time, since they were legal before the round.
 if {$violations} {
     set released {}
+    set kept {}
     foreach {- net_name} [regexp -all -inline {net:(\S+)} $report] {
         if {![dict exists $route_nets $net_name]} {
             dict set released $net_name 1
+        } elseif {[dict get $route_nets $net_name] eq "neighbour"} {
+            dict set kept $net_name 1
         }
     }
     set stream [open $work/release.txt a]
@@ -99,7 +104,13 @@ if {$violations} {
         puts $stream $net_name
     }
     close $stream
-    puts "$name: $violations router violations, [dict size $released] held nets in them released for the next attempt"
+    set stream [open $work/keep.txt a]
+    foreach net_name [dict keys $kept] {
+        puts $stream $net_name
+    }
+    close $stream
+    puts "$name: $violations router violations, [dict size $released] held nets in them released and\
+        [dict size $kept] neighbours kept for the next attempt"
     exit 3
 }
 

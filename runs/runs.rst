@@ -45,6 +45,10 @@ release-5  f075006    clock tree    +26.2       0          +14.0     -          
 release-5  f075006    global route  +21.2       0          +9.0      0           -      7,739        release-1.1.rst
 release-5  f075006    detail route  +4.3        0          +4.6      -           0      -            release-1.1.rst
 release-5  f075006    sign-off      +21.0       0          +10.2     0           0      7,753        release-1.1.rst
+tr-1.2a    (6)        placement     +16.8       0          -         0           -      7,270        trial-1.2.rst
+tr-1.2a    (6)        clock tree    +21.2       0          +14.5     -           -      7,761        trial-1.2.rst
+tr-1.2a    (6)        global route  +20.0       0          +10.0     0           -      -            trial-1.2.rst
+tr-1.2a    (6)        detail route  +10.7       0          +3.3      -           0      -            trial-1.2.rst
 =========  =========  ============  ==========  =========  ========  ==========  =====  ===========  ===================================
 
 (1) The commit that adds ``flow/cts.tcl`` and ``flow/route.tcl``.
@@ -61,3 +65,8 @@ again for release 1.1 (``trial-1.1.rst``).
 working tree before that commit was made, from release-4's placement. Trial
 1.1-a ran without the held channel gates, and trials 1.1-a and 1.1-a3 without
 the re-stitch stage.
+
+(6) The base flow of commit 8637737 (spare cells), run from the working tree
+before that commit was made, with the post-route rounds of commits 78a6b3e and
+a143d56. Areas include the 84.0 um2 of spare cells. The detail-route row is the
+extracted layout before the first post-route round.

@@ -26,6 +26,11 @@ chains again in clock-leaf order, which takes the hold buffers from 6,016 to 2,5
 skew at SS from 132.0 to 85.5 ps. The earlier release, 1.0, is commit db9dab6 (run release-4,
 `runs/release-1.0.rst`).
 
+**Release 1.2 is in progress, and release 1.1 stays the current release.** Release 1.2 adds spare
+cells to the base and makes CTRL bit 2, STOP_ON_ERROR, a metal-only ECO on the base's final layout
+(Specification, section 4, and Interface Specification, sections 3.5, 6.3, 7 and 9). The flow for
+both levels is on main, and neither level has yet been signed off (`runs/trial-1.2.rst`).
+
 ## Targets and results
 
 Every figure comes from the run named in its row, and `runs/runs.rst` lists the runs. release-5 is
@@ -91,16 +96,30 @@ Closed:
   `runs/release-1.1.rst`), and hold slack is written per endpoint class at the tree, global route
   and extracted stages (`flow/hold_classes.tcl`), from which the hold margins are set. The own
   checks compare the chain list with the final netlist in order (`scripts/check_chain_order.py`).
-- ECO routing: each ECO round routes in a session of its own and starts again from the round's
-  global routes after a DRT-1231, with the signal wires of the named cell taken out
-  (`flow/eco_route.sh`). In release-5 the first round's route needed the second attempt.
+- Release 1.2, as far as it has run (`runs/trial-1.2.rst`): the review table carries DR-18 to
+  DR-22. Spare cells: 43 clusters of 15 RVT cells (645 cells, 84.0 um2) on a 23.68 um grid derived
+  from the row area, placed FIRM after global placement by `flow/spares.tcl`; stitching,
+  re-stitching and the chain checks leave the 86 unused spare flops out and print their count, and
+  every spare survives the stages to the clock-tree repair unchanged. The post-route rounds route
+  only the nets that they open, with every other wire held (`flow/eco_route.sh`): 17 min with no
+  violation on release-5's first round, against 92 min for the whole-block route. Both rounds
+  repair setup to 22 ps at SS. The STOP_ON_ERROR patch (`eco/rtl.patch`) and bench patch
+  (`eco/tb.patch`) are applied to a copy by `make eco-rtl`; the ECO's bench, coverage and mutants
+  pass in `signoff` (run eco-bench, 16 of 16 bench items). The mapping onto spares
+  (`flow/eco_change.tcl`) and the ECO's configuration (`signoff/ofd_eco.toml`) are written.
 - The worst paths of release 1.1 are in `runs/release-1.1.rst`, section 4, and those of release 1.0
   with the setup margin analysis in `runs/release-2.rst`, sections 4 and 5.
 
 Open:
-- The cause of the DRT-1231 in the first ECO round is not known. The router stops on an SI pin
-  that the round did not touch, and the retry in a new session routes clean, at the cost of one
-  more ECO route (about 45 minutes). Each retry is written in the stage log.
+- Release 1.2: the base build with spares (run tr-1.2a) had not finished its post-route rounds at
+  this commit, so the ECO layout, both sign-off runs, the views of release 1.2 and its acceptance
+  are not done. The base's hold buffers after the tree stage are 8.3% above release-5's (2,583
+  against 2,386, all at the SRAM write-data inputs), over the 2% of the acceptance rule, with no
+  remedy run yet. The ECO's mapping has run only on the placed base. No mutant was drawn in the
+  patch's new logic.
+- The cause of release-5's DRT-1231 inside the router is not known. It did not recur when the same
+  round was routed with the untouched wires held, and a DRT-1231 on an opened net still starts the
+  round's route again with the named cell's nets released.
 - The SRAM write-data inputs carry 1,608 of the 2,530 hold buffers, now the largest class. A lower
   tree-stage hold margin for them alone was not tried, since the repair takes one margin for
   every endpoint.
@@ -131,11 +150,14 @@ KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants in `signoff`, the LANES elaboration check, the four-state reset check, and synthesis through global placement with the floorplan check and `signoff --early` |
+| `make ci` | The test command: bench, coverage and mutants in `signoff` for the base and the ECO, the LANES elaboration check, the four-state reset check, and synthesis through global placement with the floorplan check and `signoff --early` |
 | `make synth`, `make floorplan`, `make place` | Flow stages into `build/ofd/`; a stage reruns when the content of its inputs changes |
 | `make stitch`, `make tree`, `make restitch`, `make cts`, `make groute`, `make route`, `make eco`, `make eco-nets`, `make finish`, `make views` | The stages after placement; `make backend` runs them all |
-| `make signoff` | Empties `build/ofd`, builds to the views, runs `signoff run signoff/ofd.toml` and `make own-checks` (about four and a half hours to the views in release-5, with one ECO route retried) |
-| `make own-checks` | Scan shift through every chain, the chain list against the netlist in order, four-state checks of the RTL and the netlist, Vt mix and idle power ratio on the routed layout, and the abstract check |
+| `make eco-rtl`, `make eco-synth` | The patched copy of the RTL and bench in `build/ofd-eco/src/`, and its synthesis, the ECO's equivalence reference |
+| `make eco-change`, `make eco-finish`, `make eco-views` | The ECO on the base's final layout, its GDS and its views in `build/ofd-eco/`; `make eco-backend` runs them all |
+| `make signoff` | Empties `build/ofd` and `build/ofd-eco`, builds both levels to their views, runs `signoff run` on `signoff/ofd.toml` and `signoff/ofd_eco.toml`, and the own checks of both |
+| `make own-checks`, `make own-checks-eco` | Scan shift through every chain, the chain list against the netlist in order, four-state checks of the RTL and the netlist, Vt mix and idle power ratio on the routed layout, and the abstract check, for the base and for the ECO |
+| `make bench-eco` | Bench, coverage and mutants of the ECO configuration on the patched copy |
 | `make check-abstract` | The committed LEF against the floorplan, and each Liberty view against flat timing of the routed block |
 | `make floorplan-picture` | Redraws `doc/floorplan.png` from the final layout |
 | `make check-floorplan` | Utilization, keep-outs, pin sides, macro orientation, routing layers and scan flops of the placed design |
@@ -151,6 +173,7 @@ KLayout and Python 3.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/`, `Makefile` | Synthesis and the implementation stages, own checks and reports |
 | `views/` | LEF, and late and early Liberty at SS and FF, generated by `make views` |
-| `signoff/` | Sign-off configuration, the locked limits and the pending list |
+| `signoff/` | Sign-off configurations of the base and the ECO, the locked limits and the pending list |
+| `eco/` | The STOP_ON_ERROR patches of the RTL and the bench, and the ECO's design description |
 | `doc/` | Specification, interface, integration notes, review table, pictures |
 | `runs/` | Table of runs, run records and the sign-off record |
