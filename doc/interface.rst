@@ -136,7 +136,9 @@ and on step beat 2047 of each step. A tlast on any other beat, or a missing tlas
 on one of those beats, sets ERROR bit 0, and the beat is processed as counted.
 While CTRL.STOP_ON_ERROR is 1 the error also stops the ingress (section 3.5).
 STATUS.PASS and STATUS.BEAT give the position of the next beat to be accepted.
-While CTRL.DISCARD is 1 no framing is checked.
+While CTRL.DISCARD is 1 no framing is checked. The ingress takes DISCARD one
+core_clk edge late, so a beat taken at the edge after the one at which a CTRL
+write sets DISCARD is still counted and checked, and can still set ERROR bit 0.
 
 3.5 Ingress control
 -------------------
