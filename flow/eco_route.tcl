@@ -83,9 +83,34 @@ if {$failed} {
     error $message
 }
 
+# A violation whose every net is a port pin that no wire reaches lies in
+# the pin's own shape, which the round cannot change: the unread
+# reg_wdata pins on M5 are below the minimum area once M5 is not a routing
+# layer. Such violations are listed and left.
 set stream [open $work/drc.rpt]
-set report [read $stream]
+set entries [lrange [regexp -all -inline -line {^violation type:.*(?:\n\t.*)*} [read $stream]] 0 end]
 close $stream
+set report {}
+set pin_only 0
+foreach entry $entries {
+    set own 1
+    foreach {- net_name} [regexp -all -inline {net:(\S+)} $entry] {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
+        }
+        if {$net eq "NULL" || [dict exists $route_nets $net_name] || [$net getWire] ne "NULL"
+            || [llength [$net getSWires]] > 0 || [llength [$net getITerms]] > 0} {
+            set own 0
+        }
+    }
+    if {$own && [regexp {net:} $entry]} {
+        puts "$name: left in a port pin's own shape: [lindex [split $entry \n] 0], [string trim [lindex [split $entry \n] 1]]"
+        incr pin_only
+    } else {
+        append report $entry "\n"
+    }
+}
 set violations [regexp -all -line {^violation type:} $report]
 # A held net in a violation is released, and a released neighbour in one
 # keeps its wires next time, since they were legal before the round.

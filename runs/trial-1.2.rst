@@ -124,14 +124,77 @@ the round) with 35 cells new or resized and opened 69 nets. Its route released
 having been at 4 in iterations 13 to 17. Four were spacing between a routed
 net and an SRAM obstruction, and the rest lay between a routed net and one
 held net. That led to the limit of 40 iterations. The second attempt released
-the one held net named.
+the one held net named and ended with 3 violations, all between two released
+neighbours and the SRAM of store 1, bank 1. Releasing held nets cannot mend
+such a violation, and a third attempt would have repeated the second, so the
+rule was changed: a released neighbour named in a violation keeps its legal
+wires in the next attempt. The round's route was then run by hand with that
+rule (two neighbours kept, the one held net released) and routed its 163 nets
+in 1,228 s with no violation:
 
-5. Status
+.. code-block:: text
+
+   eco: 163 nets routed (changed 69, violation 1, neighbour 93), layers M3 161, M2 163, M4 140, M5 114, M6 104, M1 163, M7 71
+
+Extracted after the first round, setup at SS was -0.3 ps on one path, through
+a buffer that the round's slew repair had added (wire11987, 63.5 ps), and the
+next path was at +28.4 ps. In release-5 the first round ended at +21.0 ps. The
+second round repairs to 22 ps again.
+
+The second round opened 73 nets on 37 new or resized cells, released 47
+neighbours, and routed its 120 nets in the first attempt with no violation:
+
+.. code-block:: text
+
+   6_4_eco_nets: 120 nets routed (changed 73, neighbour 47), layers M3 116, M2 120, M1 120, M4 60, M5 22, M6 17, M7 10
+
+The final layout, read with the SPEF of its own views by
+``scripts/worst_paths.tcl`` and ``scripts/hold_buffers.tcl``, and
+``scripts/vt_mix.tcl`` on the final database:
+
+=================================  ==============  =============
+Final figure                       tr-1.2a         release-5
+=================================  ==============  =============
+Setup, func, SS (ps)               +22.3           +21.0
+Hold, func, FF (ps)                +10.2           +10.2
+Hold buffers                       2,679           2,530
+Hold buffers at SRAM inputs        1,729           1,608
+Placed cells, without spares       49,652          49,450
+Vt mix without spares (%)          85.0/13.0/2.0   84.9/13.0/2.1
+=================================  ==============  =============
+
+Setup at SS keeps the 21 ps of DR-19. The hold buffers are 5.9% above
+release-5's, over the 2% bar, with the SRAM inputs the cause as in section 3.
+These are the project's own scripts, not the sign-off command, which has not
+been run on this layout.
+
+6. ECO on the Base
+==================
+
+``flow/eco_change.tcl`` on the final layout of tr-1.2a used 15 spares of
+clusters 37 and 38, 10 to 22 um from the registers that they join, and changed
+31 nets. Every existing net that the change connects already had its wires on
+M4 or below, so no buffered copy was needed, and the wires taken out lay on M1
+to M4 only:
+
+.. code-block:: text
+
+   eco_change: 15 spares used, 31 nets changed
+   eco_change: wires taken out on M1, M2, M3, M4
+   chain spare_37_flop_1 ahead of reg_rdata\[1\]$_DFFE_PP_
+   chain spare_38_flop_0 ahead of u_regs.frames\[27\]$_SDFFE_PP0P_
+
+Its route on M2 to M4 ended each attempt with 8 minimum-area violations on M5,
+each in the pin shape of an unread reg_wdata port, which no wire reaches and
+which the round cannot change. Such violations are now listed and left by
+``flow/eco_route.tcl``. Editing that script, an input of the base's rounds
+too, made make start the base's first round again. That run was stopped, and
+the ECO stages were run by hand on the base's final layout.
+
+7. Status
 =========
 
-Run tr-1.2a had not finished its post-route rounds when these figures were
-taken, so the base's sign-off figures, the ECO layout and both sign-off runs
-are not yet measured. The ECO's mapping was tried only on the placed base: 15
-spares in clusters 37 and 38, 10 to 22 um from the registers they join, and 31
-nets changed. Run eco-bench drew no mutant in the new logic of the patch, so
+Neither level has been run through the sign-off command, and the base's
+layout was built partly by hand (section 4), so a clean ``make signoff`` is
+still needed. Run eco-bench drew no mutant in the new logic of the patch, so
 the mutant bars say nothing about it yet.
