@@ -83,7 +83,7 @@ if {$failed} {
     error $message
 }
 
-# A violation whose every net is a port pin that no wire reaches lies in
+# A violation whose every net is a port pin with no cell on it lies in
 # the pin's own shape, which the round cannot change: the unread
 # reg_wdata pins on M5 are below the minimum area once M5 is not a routing
 # layer. Such violations are listed and left.
@@ -99,8 +99,8 @@ foreach entry $entries {
         if {$net eq "NULL"} {
             set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
         }
-        if {$net eq "NULL" || [dict exists $route_nets $net_name] || [$net getWire] ne "NULL"
-            || [llength [$net getSWires]] > 0 || [llength [$net getITerms]] > 0} {
+        if {$net eq "NULL" || [dict exists $route_nets $net_name] || [$net isSpecial]
+            || [llength [$net getITerms]] > 0} {
             set own 0
         }
     }

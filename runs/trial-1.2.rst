@@ -189,7 +189,29 @@ each in the pin shape of an unread reg_wdata port, which no wire reaches and
 which the round cannot change. Such violations are now listed and left by
 ``flow/eco_route.tcl``. Editing that script, an input of the base's rounds
 too, made make start the base's first round again. That run was stopped, and
-the ECO stages were run by hand on the base's final layout.
+the ECO stages were run by hand on the base's final layout. With the rule, the
+route left the 8 pin-shape violations listed and routed the 31 nets with no
+other violation and no antenna violation, on M1 to M4:
+
+.. code-block:: text
+
+   change: 31 nets routed (changed 31), layers M2 31, M3 30, M4 22, M1 31
+
+``signoff run signoff/ofd_eco.toml --only frozen`` against the base's final
+database (run eco-frozen) first failed on M5 and V4 with one change, the VIA45
+that takes reg_wdata[2] from its M5 pin down to M4, which the ECO must add. With
+that net listed under except, with its reason:
+
+.. code-block:: text
+
+   PASS  frozen       15 of 15 items passed, 93 s
+           note: layer/M5: frozen.except allows 1 changes
+           note: layer/V4: frozen.except allows 1 changes
+
+with cells_added, cells_removed, cells_resized and cells_moved at 0 and
+nets_rerouted at 31. M6 to M9 and V5 to V8 are unchanged. Not yet run on the
+ECO layout: timing and the hold check on the new paths, equivalence,
+crossings, the scan checks, DRC, LVS and the views.
 
 7. Status
 =========

@@ -49,7 +49,8 @@ to_ns    = "load_end_ns"
 start  = "build/ofd/final/ofd.odb"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
-reason = "metal-only ECO on the routed base: cells, places, fill, pins and outline stay, and the changed nets are routed on M1 to M4"
+except = ["reg_wdata[2]"]
+reason = "metal-only ECO on the routed base: cells, places, fill, pins and outline stay, and the changed nets are routed on M1 to M4; reg_wdata[2], unread in the base, needs one VIA45 from its M5 pin down to M4"
 
 [[goal]]
 figure = "cells_added"

@@ -111,12 +111,15 @@ Closed:
   with the setup margin analysis in `runs/release-2.rst`, sections 4 and 5.
 
 Open:
-- Release 1.2: the base build with spares (run tr-1.2a) had not finished its post-route rounds at
-  this commit, so the ECO layout, both sign-off runs, the views of release 1.2 and its acceptance
-  are not done. The base's hold buffers after the tree stage are 8.3% above release-5's (2,583
-  against 2,386, all at the SRAM write-data inputs), over the 2% of the acceptance rule, with no
-  remedy run yet. The ECO's mapping has run only on the placed base. No mutant was drawn in the
-  patch's new logic.
+- Release 1.2 (`runs/trial-1.2.rst`): run tr-1.2a built the base with spares to its views
+  (setup +22.3 ps at SS and hold +10.2 ps at FF in func, by the project's own scripts), partly by
+  hand, and the ECO on it used 15 spares and rerouted 31 nets on M1 to M4, with the frozen check
+  passing (no cell added, removed, resized or moved, M6 up unchanged, one via on M5 listed). Neither
+  level has been through a full sign-off run, and no clean `make signoff` has run, so the views of
+  release 1.2 and its acceptance are not done. The base has 2,679 hold buffers, 5.9% above
+  release-5's and over the 2% of the acceptance rule, all of the rise at the SRAM write-data
+  inputs, with no remedy run yet. No mutant was drawn in the patch's new logic, and the ECO's bench
+  moves three datapath runs to further runs, which do not count at a release.
 - The cause of release-5's DRT-1231 inside the router is not known. It did not recur when the same
   round was routed with the untouched wires held, and a DRT-1231 on an opened net still starts the
   round's route again with the named cell's nets released.
