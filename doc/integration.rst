@@ -76,8 +76,9 @@ the idle figure weighs most in its average power.
 4. Clocks
 =========
 
-The macro has two clock ports, listed below. They need no phase or frequency
-relationship.
+The macro has two clock ports, listed below. They need no phase relationship.
+The minimum reset lengths of section 5 hold as stated while the core_clk
+frequency lies between one half and 16/3 times the reg_clk frequency.
 
 ==========  ============  ==========  =================================================
 Port        func          shift       Notes
@@ -89,7 +90,8 @@ reg_clk     250 MHz       100 MHz     Register port, asynchronous to core_clk
 Each clock port is assumed to be driven by a BUFx4 RVT or stronger. The macro
 gates core_clk at its own root when it is idle, so the chip need not gate it.
 Both clocks must run while their resets are low, because each reset is
-synchronized to its clock.
+synchronized to its clock. reg_clk may stop between accesses, with reg_req and
+reg_ack at 0.
 
 The insertion delay inside the macro, from the clock pin to the mean arrival at
 the registers, is listed below for each of the two instances, which are copies
@@ -123,17 +125,19 @@ core_rst_n and reg_rst_n are asynchronous and active low, and each is
 synchronized inside the macro in its own domain. Their minimum lengths are
 listed below.
 
-=============  ========================  ==========
-Port           Minimum time low          Clock
-=============  ========================  ==========
-core_rst_n     16 cycles (16 ns)         core_clk
-reg_rst_n      8 cycles (32 ns)          reg_clk
-=============  ========================  ==========
+=============  ==========================  ========================================================
+Port           Minimum time low            and longer than
+=============  ==========================  ========================================================
+core_rst_n     16 core_clk cycles (16 ns)  3 reg_clk cycles, while reg_rst_n is low with it
+reg_rst_n      8 reg_clk cycles (32 ns)    2 reg_clk cycles plus 3 core_clk cycles
+=============  ==========================  ========================================================
 
-At power-up both resets are held low until both clocks run and for at least
-these lengths. They may be released in either order, and the two instances need
-no order between them. Software then reads ID (0x4F4644 in bits 31:8, LANES in
-bits 7:0) and writes CTRL.ENABLE.
+The first term is the longer one while the core_clk frequency lies between one
+half and 16/3 times the reg_clk frequency, as at the rated clocks of both modes.
+At power-up both resets are held low until both clocks run, and each length
+counts from the time at which both clocks run. They may be released in either
+order, and the two instances need no order between them. Software then reads
+ID (0x4F4644 in bits 31:8, LANES in bits 7:0) and writes CTRL.ENABLE.
 
 A core reset in mid-frame abandons the frame. The egress sink sees the step cut
 short without a tlast, and the source is left holding a beat of the abandoned
@@ -146,7 +150,7 @@ register-port reset leaves the frame and the streams undisturbed.
 
 The register port is a four-phase handshake on reg_clk (Interface Specification,
 section 5). The requester sits in the reg_clk domain. An access takes at least
-9 reg_clk cycles (36 ns) from one request to the next. An access made during a
+8 reg_clk cycles (32 ns) from one request to the next. An access made during a
 core reset is held until the reset ends, so a requester's time-out must be
 longer than the longest core reset plus one access.
 
@@ -293,7 +297,7 @@ give equal views.
 
 The items below are open at the release and stand in the README.
 
-- Setup at SS has +20.5 ps and hold at FF +9.3 ps, and every path through an
+- Setup at SS has +21.0 ps and hold at FF +10.2 ps, and every path through an
   SRAM rests on its typical-only view.
 - s_axis_tvalid, m_axis_tready and reg_req pass through logic before their
   first registers, within their port budgets.

@@ -236,7 +236,8 @@ reg_ack is 1, and is 0 after a write. Its value while reg_ack is 0 is not
 specified.
 
 The steps of one access are listed below. reg_clk edges are numbered from R1, the
-first edge at which reg_req is sampled at 1. The core-side steps take at most
+first edge that samples reg_req at 1 with the register side idle and the returned
+acknowledge at 0. reg_req has no input register. The core-side steps take at most
 four core_clk cycles and fall within one reg_clk cycle. Where a signal reaches a
 synchronizer too close to an edge it is taken one edge later, which moves every
 later row by one reg_clk edge.
@@ -245,25 +246,24 @@ later row by one reg_clk edge.
 Edge                   Side         Event
 =====================  ===========  ==========================================================================
 before R1              requester    reg_req raised with reg_we, reg_addr and reg_wdata stable
-R1                     register     Input registers capture reg_req, reg_we, reg_addr and reg_wdata
-R2                     register     Held address, write enable and write data loaded, request level raised.
-                                    This needs the register side idle with the returned acknowledge at 0
+R1                     register     reg_req sampled at 1. Held address, write enable and write data loaded,
+                                    request level raised
 2 core_clk edges       core         Request level through the core's synchronizer
 next core_clk edge     core         Access performed, read data (0 for a write) held, acknowledge raised
-R3, R4                 register     Acknowledge through the register side's synchronizer
-R5                     register     reg_rdata loaded from the core's held read data, reg_ack raised
-R6                     requester    reg_ack sampled at 1, reg_req dropped
-R7                     register     Input register captures reg_req at 0
-R8                     register     reg_ack and the request level dropped
+R2, R3                 register     Acknowledge through the register side's synchronizer
+R4                     register     reg_rdata loaded from the core's held read data, reg_ack raised
+R5                     requester    reg_ack sampled at 1, reg_req dropped
+R6                     register     First edge that samples reg_req at 0. reg_ack and the request level
+                                    dropped
 2 core_clk edges       core         Falling request through the core's synchronizer
 next core_clk edge     core         Acknowledge dropped
-R9, R10                register     Falling acknowledge through the register side's synchronizer
-R11                    register     Earliest load of the next access, whose reg_req was captured at R10
+R7, R8                 register     Falling acknowledge through the register side's synchronizer
+R9                     register     Earliest load of the next access
 =====================  ===========  ==========================================================================
 
-An access therefore takes 9 reg_clk cycles (36 ns) from one R1 to the next at the
-shortest, and one cycle more for each crossing taken late. reg_ack rises 4 or 5
-cycles after R1.
+An access therefore takes 8 reg_clk cycles (32 ns) from one R1 to the next at the
+shortest, and one cycle more for each crossing taken late. reg_ack rises 3 cycles
+after R1, and one cycle later for each crossing taken late.
 
 5.2 Access rules
 ----------------
@@ -379,8 +379,8 @@ Bits   Field     Reset  Meaning
                         0xFFFFFFFF to 0
 =====  ========  =====  ===================================================================
 
-FRAMES counts when S7's last block is written, which can be before the last beats
-of S7 have left the egress.
+FRAMES counts when S7's last block is written, at the latest at the edge at which
+the last beat of S7 leaves the egress.
 
 7. Requests That Meet
 =====================
@@ -425,8 +425,10 @@ Read of STATUS, ERROR or FRAMES during an update          The read returns the v
 Framing mismatch while DISCARD is 1                       Not checked. ERROR and ENABLE are unchanged, whatever
                                                           STOP_ON_ERROR holds
 Write to a read-only or unmapped address                  Ignored, and acknowledged as usual with reg_rdata at 0
-Register access while the block is idle                   The clock runs for the whole handshake, and reg_ack rises
-                                                          and falls as in section 5
+Register access while the block is idle                   The core clock runs while the core performs the access and
+                                                          while it drops its acknowledge, and is stopped in between.
+                                                          A beat offered meanwhile is taken as for an idle block
+                                                          (section 3.2). reg_ack rises and falls as in section 5
 Last egress beat of a frame waiting on m_axis_tready      The beat stays valid until it is taken and is sent once
 Register access during a core reset                       If the core has not acknowledged it when the reset
                                                           starts, it is performed once after the reset ends, on the
@@ -466,14 +468,19 @@ r3     First edge of normal operation
 =====  ========================================================================================
 
 No transfer completes after the edge at which the reset is seen. The minimum
-lengths are listed below. A shorter pulse is outside this specification.
+lengths are listed below, each as two terms of which the longer counts. A shorter
+pulse is outside this specification.
 
-=============  ==========================  ==========
-Port           Minimum time low            Clock
-=============  ==========================  ==========
-core_rst_n     16 cycles (16 ns)           core_clk
-reg_rst_n      8 cycles (32 ns)            reg_clk
-=============  ==========================  ==========
+=============  ==========================  ========================================================
+Port           Minimum time low            and longer than
+=============  ==========================  ========================================================
+core_rst_n     16 core_clk cycles (16 ns)  3 reg_clk cycles, while reg_rst_n is low with it
+reg_rst_n      8 reg_clk cycles (32 ns)    2 reg_clk cycles plus 3 core_clk cycles
+=============  ==========================  ========================================================
+
+The first term is the longer one while the core_clk frequency lies between one
+half and 16/3 times the reg_clk frequency, as at the rated clocks of both modes
+(Specification, section 9.3).
 
 8.2 Core reset alone
 --------------------
@@ -503,8 +510,9 @@ mixed address or data.
 ---------------
 
 When both resets are asserted together, each domain acts as it does alone, and
-each port must meet its own minimum length. The order in which the two are
-released is free. A request raised after the register-port reset has ended,
+each port must meet its own minimum length. At power-up each length counts from
+the time at which both clocks run. The order in which the two are released is
+free. A request raised after the register-port reset has ended,
 while the core is still in reset, is held and performed once after the core reset
 ends.
 

@@ -458,22 +458,43 @@ The pipeline term is the 13-cycle drain of section 5.3. It keeps the reset
 asserted until no stage could still hold work issued before it, including the
 data registers that have no reset of their own.
 
-reg_rst_n must be low for at least 8 reg_clk cycles (32 ns). The length includes
-the return of the core's acknowledge, so that the register side is idle, with
-the returned acknowledge low, by the time the reset ends. Its parts are listed
-below.
+When both resets are low together, as at power-up, the register side must also
+have cleared its request level before the core leaves its reset, because the
+core performs a request that it sees as soon as its own reset has ended. The
+register side clears the request level at its e3, at most 3 reg_clk cycles after
+reg_rst_n is low with reg_clk running, and the core's synchronizer must take it
+at 0 at the core's r1. core_rst_n must therefore also be low for longer than 3
+reg_clk cycles, counted from the time at which both clocks run.
 
-===========================================================================  ===========
-Part                                                                         reg_clk
-===========================================================================  ===========
-Port synchronizer (rst is 1 after e2, reg_ack forced low)                    2
-Register side to idle, request level cleared (e3)                            1
-Core sees the request fall and drops its acknowledge (4 ns at most)          1
-Acknowledge through the register-side synchronizer                           2
-Phase of the two clocks at the two crossings                                 1
-Margin                                                                       1
-Total                                                                        8
-===========================================================================  ===========
+reg_rst_n must be low for at least 8 reg_clk cycles (32 ns), and for longer than
+2 reg_clk cycles plus 3 core_clk cycles. The second term is the return of the
+core's acknowledge, so that the register side is idle, with the returned
+acknowledge low, by the time the reset ends. Its parts, counted from e1, the first
+reg_clk edge after the port falls, to r1, the first reg_clk edge after it rises,
+are listed below.
+
+=====  =======  ========  ====================================================================
+Part   reg_clk  core_clk  Event
+=====  =======  ========  ====================================================================
+1      2                  Port synchronizer, rst is 1 after e2 and reg_ack forced low. Register
+                          side to idle, request level cleared at e3
+2               3         The core takes the request level at 1 at its last edge before e3,
+                          performs the access and raises its acknowledge two edges later, and
+                          drops it at the next edge. An acknowledge raised earlier is dropped
+                          by then as well
+3                         Falling acknowledge taken by the register side's synchronizer at r1,
+                          so that the returned acknowledge reads 0 from r3 on
+Total  2        3
+=====  =======  ========  ====================================================================
+
+With the worst phase of the two clocks, 16 core_clk cycles and 8 reg_clk cycles
+therefore clear the register handshake while the core_clk frequency lies between
+one half and 16/3 times the reg_clk frequency: core_clk above 125 MHz with reg_clk
+at 250 MHz, and reg_clk above 187.5 MHz with core_clk at 1 GHz. The rated clocks
+of both modes lie in that range. Outside it, each port is held low for the longer
+of its two terms. With a core_clk period of 3 reg_clk periods or more, the
+acknowledge of an access that the core took just before the clearing can rise
+after r1, and the register side then takes it as the answer to the next access.
 
 9.4 Core reset
 --------------
@@ -773,8 +794,8 @@ SRAM. The SRAM figure is assumed, so the drop computed with it is an estimate.
 16.1 Modes and corners
 ----------------------
 
-The modes are func and shift. Both are timed at SS with maximum RC and at FF with
-minimum RC, with 5% OCV derates on cells and nets, early and late. The SRAM's
+The modes are func and shift. Both are timed at SS and at FF, each with the kit's
+one extraction corner, with 5% OCV derates on cells and nets, early and late. The SRAM's
 typical view is derated by 10%. Setup uncertainty is 30 ps and hold uncertainty is
 8 ps on every clock in every mode.
 
