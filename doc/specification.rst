@@ -417,8 +417,12 @@ clock gates. Each of the four channels between the SRAMs of a pair has a
 branch of its own. A BUFx12f at the channel top drives the channel's registers
 on the gated clock, and every clock gate whose registers all lie in the channel
 stands at the channel top, so that its branch runs down the channel. Each SRAM
-is clocked from the level above the leaf buffer nearest its clock pin, about
-one buffer ahead of the registers beside it.
+has a clock buffer of its own beside its clock pin. Its input is taken from the
+tree net, of those from the input of the leaf buffer nearest the pin up to the
+gate that drives the branch, that clocks the SRAM earliest at FF without
+clocking it before the earliest register at either corner. Each of those nets
+is measured once the tree is built, since the tree's delay chains, and with
+them the best net, shift with small changes of placement.
 
 9.2 Reset synchronization
 -------------------------

@@ -274,79 +274,6 @@ set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
 estimate_parasitics -placement
 
-# ---------------------------------------------------------------- SRAMs on the register tree
-
-# Each SRAM gets a buffer of its own beside its clock pin, so that its
-# 25 fF pin loads no leaf net. The buffer is driven from the net one level
-# above the leaf buffer nearest the pin, so the SRAM is clocked about one
-# buffer ahead of the registers beside it, which eases the 50 ps hold of
-# its inputs. A higher net lies farther away, and its wire delay takes the
-# gain back.
-proc leaf_buffers {root} {
-    set leaves {}
-    set nets [list $root]
-    while {[llength $nets]} {
-        set net  [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-                continue
-            }
-            set output [[$inst findITerm Y] getNet]
-            foreach load [$output getITerms] {
-                if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
-                    lappend leaves $inst
-                    break
-                }
-            }
-            lappend nets $output
-        }
-    }
-    return [lsort -unique $leaves]
-}
-
-proc driver_input {net} {
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-            return [[$inst findITerm A] getNet]
-        }
-    }
-    return $net
-}
-
-set sram_index 0
-foreach pair $srams {
-    lassign $pair sram root
-    set pin   [[$sram findITerm clk] getBBox]
-    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set nearest ""
-    foreach leaf [leaf_buffers $root] {
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$nearest eq "" || $distance < $best} {
-            set nearest $leaf
-            set best $distance
-        }
-    }
-    set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_$sram_index]
-    set net    [odb::dbNet_create $block sram_clock_$sram_index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [driver_input [[$nearest findITerm A] getNet]]
-    [$buffer findITerm Y] connect $net
-    [$sram findITerm clk] connect $net
-    set core [$block getCoreArea]
-    $buffer setLocation [expr {min($pin_x, [$core xMax] - 2000)}] [expr {min($pin_y + 3000, [$core yMax] - 270)}]
-    $buffer setPlacementStatus PLACED
-    puts "cts: [$sram getName] clocked beside [$nearest getName], [expr {$best / 1000.0}] um from its pin"
-    incr sram_index
-}
-
-detailed_placement
-estimate_parasitics -placement
-
 # ---------------------------------------------------------------- branch balance
 
 # The tree builder balances its branches with chains of delay buffers,
@@ -446,6 +373,252 @@ set offset [trim_chain $direct_chain direct_offset]
 puts [format "cts: registers below the root gate %.1f ps after those below a second gate at SS" $offset]
 set offset [trim_chain $wake_chain free_offset]
 puts [format "cts: free-running branch %.1f ps from the mean arrival at SS" $offset]
+# ---------------------------------------------------------------- SRAMs on the register tree
+
+# Each SRAM gets a buffer of its own beside its clock pin, so that its
+# 25 fF pin loads no leaf net. The SRAM should be clocked ahead of the
+# registers that drive its inputs, which eases the 50 ps hold of those
+# inputs. Taken by place, one level above the leaf buffer nearest the pin,
+# the SRAM came out up to 50 ps after those registers at FF in banks 1 of
+# both stores, and 13 ps later with spare cells than without, since the
+# builder's delay chains ahead of a channel branch shift with small changes
+# of placement. The level is therefore chosen by measured arrival at FF,
+# where hold binds: of the nets from the nearest leaf's input up the
+# buffers to the gate that drives the branch, the one that clocks the SRAM
+# earliest, but not before the earliest register at either corner, so that
+# the clock's skew over all its sinks stays that of the registers. A
+# higher net arrives earlier but lies farther away, and the wire to the
+# SRAM's buffer can take the gain back, so each net is measured. Setup into
+# the SRAM inputs has several hundred ps in hand, and the read paths gain
+# what the clock pin moves ahead.
+proc leaf_buffers {root} {
+    set leaves {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            foreach load [$output getITerms] {
+                if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+                    lappend leaves $inst
+                    break
+                }
+            }
+            lappend nets $output
+        }
+    }
+    return [lsort -unique $leaves]
+}
+
+# The nets from the leaf's input up the buffers to the branch's gate, the
+# latest first
+proc leaf_ancestors {leaf} {
+    set nets {}
+    set net [[$leaf findITerm A] getNet]
+    while {1} {
+        lappend nets $net
+        set driver [clock_driver $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $nets
+}
+
+# Clock pins of the registers that drive the SRAM's inputs, directly or
+# through buffers and inverters
+proc sram_input_registers {sram} {
+    set clocks {}
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+            continue
+        }
+        for {set depth 0} {$depth < 4} {incr depth} {
+            set driver [clock_driver $net]
+            if {$driver eq ""} {
+                break
+            }
+            set master [[$driver getMaster] getName]
+            if {[string match SDFH* $master]} {
+                lappend clocks [get_full_name [get_pins -of_objects [get_cells [$driver getName]] -filter "name == CLK"]]
+                break
+            }
+            if {![regexp {^(INV|BUF)} $master]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    return [lsort -unique $clocks]
+}
+
+# Arrival at a pin at a corner, in ps; the timing must be up to date
+proc arrival_at {pin corner} {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times core_clk $corner]} {
+        error "cts: [get_full_name $pin] has no core_clk arrival at $corner"
+    }
+    sta::time_sta_ui [dict get $times core_clk $corner]
+}
+
+proc arrival_ff {pin} {
+    arrival_at $pin FF
+}
+
+# The earliest register at each corner, below which an SRAM would widen
+# the clock's skew
+sta::worst_slack_cmd max
+set earliest {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    dict for {corner time} $corners {
+        set time [sta::time_sta_ui $time]
+        if {![dict exists $earliest $corner] || $time < [dict get $earliest $corner]} {
+            dict set earliest $corner $time
+        }
+    }
+}
+set searches {}
+set sram_index 0
+foreach pair $srams {
+    lassign $pair sram root
+    set pin   [[$sram findITerm clk] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set nearest ""
+    foreach leaf [leaf_buffers $root] {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+
+    set registers [sram_input_registers $sram]
+    if {![llength $registers]} {
+        error "cts: no input register of [$sram getName] found"
+    }
+    set sum 0.0
+    foreach register $registers {
+        set sum [expr {$sum + [arrival_ff [get_pins $register]]}]
+    }
+    set mean [expr {$sum / [llength $registers]}]
+
+    set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_$sram_index]
+    set net    [odb::dbNet_create $block sram_clock_$sram_index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    [$sram findITerm clk] connect $net
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {min($pin_x, [$core xMax] - 2000)}] [expr {min($pin_y + 3000, [$core yMax] - 270)}]
+    $buffer setPlacementStatus PLACED
+
+    set candidates [leaf_ancestors $nearest]
+    dict set searches $sram_index [dict create sram $sram buffer $buffer registers [llength $registers] \
+        mean $mean candidates $candidates \
+        pin [get_pins -of_objects [get_cells [$sram getName]] -filter "name == clk"]]
+    incr sram_index
+}
+
+# Step k connects every SRAM whose list is long enough to its k-th net and
+# takes one timing update, so the eight lists are measured side by side.
+set steps 0
+set measured {}
+dict for {index search} $searches {
+    set steps [expr {max($steps, [llength [dict get $search candidates]])}]
+}
+for {set step 0} {$step < $steps} {incr step} {
+    dict for {index search} $searches {
+        if {$step < [llength [dict get $search candidates]]} {
+            set input [[dict get $search buffer] findITerm A]
+            if {[$input getNet] ne "NULL"} {
+                $input disconnect
+            }
+            $input connect [lindex [dict get $search candidates] $step]
+        }
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    dict for {index search} $searches {
+        if {$step < [llength [dict get $search candidates]]} {
+            dict set measured $index $step [list [arrival_ff [dict get $search pin]] [arrival_at [dict get $search pin] SS]]
+        }
+    }
+}
+
+# The net that clocks the SRAM earliest at FF, but no earlier than the
+# earliest register at either corner, is taken; if every net is earlier,
+# the latest is. The lists were measured with the other SRAMs on nets of
+# the same step, so the choice is timed again with every SRAM on its own
+# net, and a net that then clocks its SRAM too early is passed over.
+proc choose_tap {steps excluded} {
+    global earliest
+    set choice -1
+    set fallback -1
+    dict for {step times} $steps {
+        if {$step in $excluded} {
+            continue
+        }
+        lassign $times ff ss
+        if {$fallback < 0 || $ff > [lindex [dict get $steps $fallback] 0]} {
+            set fallback $step
+        }
+        if {$ff >= [dict get $earliest FF] && $ss >= [dict get $earliest SS]
+            && ($choice < 0 || $ff < [lindex [dict get $steps $choice] 0])} {
+            set choice $step
+        }
+    }
+    expr {$choice < 0 ? $fallback : $choice}
+}
+
+dict for {index search} $searches {
+    dict set searches $index excluded {}
+    dict set searches $index arrivals [lmap times [dict values [dict get $measured $index]] { lindex $times 0 }]
+}
+for {set round 0} {$round < 10} {incr round} {
+    dict for {index search} $searches {
+        set choice [choose_tap [dict get $measured $index] [dict get $search excluded]]
+        dict set searches $index choice $choice
+        set input [[dict get $search buffer] findITerm A]
+        $input disconnect
+        $input connect [lindex [dict get $search candidates] $choice]
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set early 0
+    dict for {index search} $searches {
+        set pin [dict get $search pin]
+        if {([arrival_ff $pin] < [dict get $earliest FF] || [arrival_at $pin SS] < [dict get $earliest SS])
+            && [llength [dict get $search excluded]] < [dict size [dict get $measured $index]] - 1} {
+            dict set searches $index excluded [concat [dict get $search excluded] [dict get $search choice]]
+            incr early
+        }
+    }
+    if {!$early} {
+        break
+    }
+}
+
+dict for {index search} $searches {
+    set choice [dict get $search choice]
+    set tap [lindex [dict get $search candidates] $choice]
+    set arrival [arrival_ff [dict get $search pin]]
+    puts [format "cts: %s clocked from %s, level %d of %d above its nearest leaf (%s ps), %.1f ps after the mean of its %d input registers at FF" \
+        [[dict get $search sram] getName] [$tap getName] [expr {$choice + 1}] [llength [dict get $search candidates]] \
+        [join [lmap value [dict get $search arrivals] { format %.1f $value }] /] \
+        [expr {$arrival - [dict get $search mean]}] [dict get $search registers]]
+}
+
+detailed_placement
+estimate_parasitics -placement
+
 report_stage_summary cts_tree $reports/cts_summary.txt
 
 check_placement -verbose
