@@ -16,7 +16,7 @@ CTS_INPUTS    = flow/cts_repair.tcl flow/hold_classes.tcl flow/corners.tcl flow/
 GROUTE_INPUTS = flow/groute.tcl flow/hold_classes.tcl flow/corners.tcl flow/summary.tcl flow/modes.tcl flow/parasitics.tcl \
                 $(FLOW_COMMON) $(CONSTRAINTS) $(STAMPS)/cts.sha
 ROUTE_INPUTS  = flow/route.tcl $(FLOW_COMMON) $(STAMPS)/groute.sha
-ECO_ROUTE     = flow/eco_route.sh flow/eco_export.tcl flow/eco_route.tcl flow/eco_import.tcl flow/eco_wires.tcl
+ECO_ROUTE     = flow/eco_route.sh flow/eco_export.tcl flow/eco_route.tcl flow/eco_import.tcl flow/eco_check.tcl flow/eco_wires.tcl
 ECO_INPUTS    = flow/eco.tcl flow/eco_steps.tcl $(ECO_ROUTE) flow/hold_classes.tcl flow/corners.tcl flow/summary.tcl flow/modes.tcl flow/parasitics.tcl \
                 $(FLOW_COMMON) $(CONSTRAINTS) $(STAMPS)/route.sha
 ECO_NETS_INPUTS = flow/eco_nets.tcl flow/eco_steps.tcl $(ECO_ROUTE) flow/extract.tcl flow/corners.tcl flow/summary.tcl \

@@ -5,13 +5,14 @@
 
 # Usage: eco_route.sh NAME OPEN_DB OUT_DB [LAYERS]. Routes the nets that
 # the round opened on LAYERS (M2-M7 unless given), holding every other
-# wire, and starts again with the nets of any violation released or kept.
+# wire, and starts again with the nets of any violation released or kept,
+# also of a violation that the rule check on the result finds.
 set -u
 name=$1
 open_db=$2
 out_db=$3
 layers=${4:-M2-M7}
-attempts=3
+attempts=4
 flow_dir=$(cd "$(dirname "$0")" && pwd)
 run_tcl() {
     openroad -no_init -no_splash -exit "$flow_dir/$1"
@@ -36,7 +37,17 @@ for attempt in $(seq 1 $attempts); do
     if [ "$status" -eq 0 ]; then
         run_tcl eco_import.tcl || exit 1
         test -f "$out_db" || { echo "$name: $out_db was not written" >&2; exit 1; }
-        exit 0
+        # The router's rule check on the result, with every net regular
+        run_tcl eco_check.tcl
+        status=$?
+        if [ "$status" -eq 0 ]; then
+            exit 0
+        fi
+        rm -f "$out_db"
+        if [ "$status" -ne 3 ]; then
+            exit "$status"
+        fi
+        continue
     fi
     if [ "$status" -ne 3 ]; then
         exit "$status"
