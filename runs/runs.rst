@@ -49,6 +49,18 @@ tr-1.2a    (6)        placement     +16.8       0          -         0          
 tr-1.2a    (6)        clock tree    +21.2       0          +14.5     -           -      7,761        trial-1.2.rst
 tr-1.2a    (6)        global route  +20.0       0          +10.0     0           -      -            trial-1.2.rst
 tr-1.2a    (6)        detail route  +10.7       0          +3.3      -           0      -            trial-1.2.rst
+tr-1.2b    7f8cf41    clock tree    +21.2       0          +14.5     -           -      7,761        trial-1.2.rst
+tr-1.2b    7f8cf41    global route  +20.0       0          +10.0     0           -      -            trial-1.2.rst
+tr-1.2b    7f8cf41    detail route  +10.7       0          +3.3      -           0      -            trial-1.2.rst
+tr-1.2b    7f8cf41    sign-off      +26.1       0          +10.1     0           120    7,865        trial-1.2.rst
+tr-1.2b    7f8cf41    ECO sign-off  +26.1       0          +10.1     0           120    7,865        trial-1.2.rst
+ref-1.2    (7)        clock tree    +26.2       0          +14.0     -           -      7,660        trial-1.2.rst
+att-1.2a   (8)        clock tree    +21.2       0          +15.0     -           -      -            trial-1.2.rst
+att-1.2b   (8)        clock tree    +20.4       0          +14.9     -           -      -            trial-1.2.rst
+att-1.2c   (8)        clock tree    +22.4       0          +15.0     -           -      -            trial-1.2.rst
+att-1.2d   453efe8    clock tree    +21.2       0          +14.5     -           -      -            trial-1.2.rst
+tr-1.2c    453efe8    clock tree    +21.2       0          +14.5     -           -      -            trial-1.2.rst
+tr-1.2c    453efe8    global route  +20.2       0          +10.1     0           -      -            trial-1.2.rst
 =========  =========  ============  ==========  =========  ========  ==========  =====  ===========  ===================================
 
 (1) The commit that adds ``flow/cts.tcl`` and ``flow/route.tcl``.
@@ -70,3 +82,10 @@ the re-stitch stage.
 before that commit was made, with the post-route rounds of commits 78a6b3e and
 a143d56. Areas include the 84.0 um2 of spare cells. The detail-route row is the
 extracted layout before the first post-route round.
+
+(7) The flow of commit 76d9b11 with ``flow/spares.tcl`` left out of
+placement, to the tree repair.
+
+(8) Variants of the SRAM clock tap in ``flow/cts.tcl`` on commit 76d9b11,
+run from tr-1.2b's stitched database and not committed; att-1.2d is the
+variant that commit 453efe8 holds.

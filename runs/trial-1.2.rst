@@ -25,16 +25,38 @@ and views), and its own sign-off configuration, ``signoff/ofd_eco.toml``.
 2. Runs
 =======
 
-==========  =======================================================  ==================================
-Run         What                                                     Reached
-==========  =======================================================  ==================================
-route-r5    ``flow/eco_route.sh`` on release-5's first-round          Routed, 0 violations
-            database (``6_3_eco_open.odb``), 8 threads
-tr-1.2a     Base with spares, ``make views`` in a build folder of      First post-route round (section 5)
-            its own, 8 threads; stages up to CTS at 4 threads
-eco-bench   ``signoff run signoff/ofd_eco.toml --only                 SIGNOFF PARTIAL, 5 of 5 passed
-            lock,design,bench,coverage,mutants``
-==========  =======================================================  ==================================
+=========  =====================================================  ==================================
+Run        What                                                   Reached
+=========  =====================================================  ==================================
+route-r5   ``flow/eco_route.sh`` on release-5's first-round       Routed, 0 violations
+           database (``6_3_eco_open.odb``), 8 threads
+tr-1.2a    Base with spares, ``make views`` in a build folder of  First post-route round (section 4)
+           its own, 8 threads; stages up to CTS at 4 threads
+eco-bench  ``signoff run signoff/ofd_eco.toml --only              SIGNOFF PARTIAL, 5 of 5 passed
+           lock,design,bench,coverage,mutants``
+tr-1.2b    ``make signoff`` in a fresh clone of commit 7f8cf41    Both sign-off runs (section 7)
+           with an empty build folder
+ref-1.2    The flow of commit 76d9b11 with ``flow/spares.tcl``    Clock-tree repair
+           left out of placement, ``make cts``, 4 threads
+att-1.2a   SRAM clock tap by measured arrival at SS, by           Clock-tree repair
+           bisection (section 6), from tr-1.2b's stitched
+           database, 4 threads
+att-1.2b   The same at FF                                         Clock-tree repair
+att-1.2c   Earliest measured tap at FF, no floor                  Clock-tree repair
+att-1.2d   Earliest measured tap at FF, no earlier than the       Clock-tree repair
+           earliest register (commit 453efe8)
+tr-1.2c    ``make signoff`` in a fresh clone of commit 453efe8    Global route (section 7)
+           with an empty build folder
+ck-1.2     ``flow/eco_check.tcl`` (commit 55576c3) on tr-1.2b's   Second attempt unfinished
+           second post-route round, routed again with             (section 8)
+           ``flow/eco_route.sh``
+eco-ck     The ECO's change and route of commit 55576c3 on        Stopped in attempt 3 (section 8)
+           tr-1.2b's base, by hand
+eco-pol    The ECO with each new flop storing its register's      rtl passes, equiv fails
+           inverse (not committed), routed without the rule       (section 8)
+           check; ``signoff --only
+           lock,equiv,rtl,frozen,crossings,slack``
+=========  =====================================================  ==================================
 
 3. Spare Cells
 ==============
@@ -168,7 +190,7 @@ release-5's, over the 2% bar, with the SRAM inputs the cause as in section 3.
 These are the project's own scripts, not the sign-off command, which has not
 been run on this layout.
 
-6. ECO on the Base
+5. ECO on the Base
 ==================
 
 ``flow/eco_change.tcl`` on the final layout of tr-1.2a used 15 spares of
@@ -213,10 +235,243 @@ nets_rerouted at 31. M6 to M9 and V5 to V8 are unchanged. Not yet run on the
 ECO layout: timing and the hold check on the new paths, equivalence,
 crossings, the scan checks, DRC, LVS and the views.
 
-7. Status
+6. Hold Buffers at the SRAM Inputs
+==================================
+
+Run tr-1.2b repeated tr-1.2a's stages up to the clock-tree repair exactly
+(2,583 hold buffers after it). Run ref-1.2 is the same flow with the spares
+left out, and it repeated release-5 exactly there (2,386 hold buffers, setup
++26.2 ps at SS, core_clk skew 84.7 ps), so the rise is the spares' doing.
+Both runs place the bank registers in the same regions, and the tree builder
+moves the same clock gates to the same channel tops. Read path by path at FF
+on the re-stitched database (``report_checks -format full_clock_expanded``
+to each SRAM's pins), the worst hold miss of store 0, bank 1 is:
+
+=========================================  ==============  ==============
+At FF, store 0 bank 1                      ref-1.2         tr-1.2b
+=========================================  ==============  ==============
+Write-data register's clock pin (launch)   170.1 ps        168.2 ps
+Channel branch buffer, channel 1           160.8 ps        173.4 ps
+SRAM clock pin (capture)                   205.1 ps        217.9 ps
+Worst hold slack at the SRAM's inputs      -21.9 ps        -40.8 ps
+=========================================  ==============  ==============
+
+The SRAM's clock buffer hangs on the channel branch's net (one level above
+the leaf buffer nearest its pin), and the builder's delay chain ahead of
+that branch came out one buffer different with the spares in place, which
+made the branch and both SRAMs of bank 1 13 ps later. In both runs the SRAM
+is clocked 35 to 50 ps after the write-data registers, which sit on a gated
+branch, so every write-data input needs hold buffers and any shift of the
+branch changes their count.
+
+Each attempt below chooses the SRAM's tap by measured arrival after the tree
+is built, from the nets between the nearest leaf's input and the gate that
+drives the branch. Each ran the tree, re-stitch and tree-repair stages from
+tr-1.2b's stitched database at 4 threads:
+
+========  ==============================================  ============  ==============  ========  =======
+Run       Choice of tap                                   Hold buffers  At SRAM inputs  Setup SS  Skew SS
+========  ==============================================  ============  ==============  ========  =======
+tr-1.2b   One level above the nearest leaf (release 1.1)  2,583         1,728           +21.2     67.8
+att-1.2a  Bisection for one buffer (15 ps) ahead of the   2,795         1,911           +21.2     67.8
+          mean of the SRAM's input registers at SS
+att-1.2b  The same at FF, 20 ps ahead                     2,346         1,428           +20.4     67.8
+att-1.2c  Earliest at FF                                  1,279         331             +22.4     (170.7)
+att-1.2d  Earliest at FF, no earlier than the earliest    2,202         1,341           +21.2     67.8
+          register at either corner
+========  ==============================================  ============  ==============  ========  =======
+
+att-1.2a moved the SRAMs later at FF: the wire down the channel adds more
+delay at FF, where the cells are faster, than at SS. att-1.2b took the root
+net of the gated clock for all eight SRAMs, since the bisection assumed that
+a higher net arrives earlier, while its longer wire to the SRAM's buffer
+takes the gain back. att-1.2c measured every level and took the earliest,
+which clocked SRAMs up to 100 ps ahead of every register, so the skew that
+the flow reports over all sinks, SRAMs included, rose to 170.7 ps. att-1.2d
+keeps the SRAMs no earlier than the earliest register and is the rule now in
+``flow/cts.tcl`` (commit 453efe8, Specification, section 9.1). Its SRAMs
+are clocked within 15 ps of the mean arrival at their input registers at FF,
+against 15 to 50 ps after it before.
+
+7. Run tr-1.2b
+==============
+
+Run tr-1.2b was ``make signoff`` in a fresh clone of commit 7f8cf41 whose
+``build/`` pointed to an empty folder, with nothing else routing beside it up
+to the detailed route. It built the base to its views in 3 h 18 min and the
+ECO level to its views 23 min later. The base's sign-off run was started by
+hand on the finished base while the ECO level was being built, so the make
+was stopped when it reached that run, and the ECO's sign-off run and the own
+checks were then started by hand on the same build. The stage times
+(``logs/runtime.txt`` of each level) are listed below.
+
+==================  ========
+Stage               Time (s)
+==================  ========
+Synthesis           79
+Scan replacement    9
+Floorplan           8
+Power grid          60
+Placement           173
+Stitching           51
+Clock tree          189
+Re-stitching        122
+Tree repair         146
+Global route        668
+Detailed route      4,994
+Post-route round 1  257
+Round 1 route       3,389
+Extraction          39
+Post-route round 2  184
+Round 2 route       725
+Finish              24
+Views               739
+ECO synthesis       99
+ECO change          13
+ECO route           339
+ECO finish          26
+ECO views           890
+==================  ========
+
+The first post-route round's route took two attempts: the first ended with
+two violations, both between a released neighbour and an SRAM, and the
+second kept those two neighbours and routed 162 nets clean. The second round
+routed 118 nets clean in its first attempt. The ECO used the same 15 spares
+and changed the same 31 nets as in tr-1.2a, routed on M1 to M4.
+
+``signoff run signoff/ofd.toml`` on the base gave SIGNOFF FAIL: 27 checks
+passed, and routing and drc failed:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 16 items passed, 1643 s
+           fail rules/Corner_Spacing/M2: 53 ...
+           fail rules/Corner_Spacing/M3: 122 ...
+   FAIL  drc          3 of 7 items passed, 1665 s
+           fail rule/M2.S.6: 27 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+           fail rule/M3.S.6: 79 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL ofd (not signed off): 27 passed; failed: routing, drc; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The routing check lists 245 violations, corner spacing and end-of-line rules
+on M2 to M5. 218 of them involve a net that one of the two post-route rounds
+routed, and 27 involve neither. The route session of a round holds every
+untouched net as special wiring, and the router does not apply these rules
+against special wiring, so it reported none of them. ``flow/eco_check.tcl``
+(section 8) runs the router's own rule check on a round's result with every
+net regular.
+
+``signoff run signoff/ofd_eco.toml`` on the ECO gave SIGNOFF FAIL with 26
+checks passed. lock, frozen (15 of 15), equiv, crossings, slack (36 of 36),
+bench (16 of 16), coverage, mutants, gatesim, goals (7 of 7) and the rest
+passed. It failed:
+
+- routing and drc, with the base's violations and one more corner-spacing
+  violation on M2;
+- rebuilt, since ``views/`` still holds release 1.1's views;
+- record, since ``runs/signoff.csv`` has no row for ``ofd_eco`` yet;
+- rtl: "4 of 9667 registers' next states differ from the RTL: enable,
+  read_data[2], u_reg_port.write_data[2], u_regs.stop_on_error", while
+  equiv, against the patched RTL's synthesis, passed. The cause is not yet
+  traced; both new flops are SDFHx1 with QN only, and their QN nets carry
+  the RTL names.
+
+The base against release-5, from the sign-off report (``report.json``) of the
+base's run, ``scripts/hold_buffers.tcl`` on the stage databases and
+``scripts/vt_mix.tcl``:
+
+=======================================  ==========================  ==========================
+Figure                                   tr-1.2b base                release-5
+=======================================  ==========================  ==========================
+Setup, func, SS / TT / FF                +26.1 / +189.3 / +241.0 ps  +21.0 / +202.0 / +255.1 ps
+Hold, func, SS / TT / FF                 +36.0 / +19.2 / +10.1 ps    +33.8 / +19.3 / +10.2 ps
+Setup, shift, SS                         +4.49 ns                    +4.49 ns
+Hold, shift, FF                          +10.1 ps                    +10.2 ps
+Placed cells, without spares             49,652 (50,297 with)        49,450
+Cell area, without spares                7,780.8 um2 (7,864.8 with)  7,752.5 um2
+Hold buffers                             2,678                       2,530
+core_clk skew, SS (sign-off)             106.7 ps                    85.5 ps
+core_clk mean insertion, SS              296.9 ps                    307.2 ps
+Port skew                                31.6 ps                     22.1 ps
+Standard-cell power, throughput run      29.801 mW                   29.782 mW
+Static IR drop                           1.17%, 8.2 mV               1.17%, 8.2 mV
+Vt mix without spares, RVT / LVT / SLVT  85.0 / 13.0 / 2.0%          84.9 / 13.0 / 2.1%
+=======================================  ==========================  ==========================
+
+Setup at SS is 5.1 ps better and hold at FF 0.1 ps worse. Placed cells, cell
+area and standard-cell power without spares are within 0.4% of release-5's.
+Two figures miss the acceptance rule: the hold buffers are 5.9% above
+release-5's (section 6), and the sign-off skew is 21.2 ps above. The latest
+register at SS on the extracted parasitics is ``beat_step[0]`` at 361.5 ps,
+alone behind a clone of its clock gate for the south-east region with four
+delay buffers from the builder's balancing ahead of it, against 254.8 ps for
+the earliest, a write-data register of store 1, bank 3. No remedy for the
+skew has been run.
+
+Run tr-1.2c, ``make signoff`` of commit 453efe8, repeated att-1.2d to the
+tree repair and reached global route with 2,265 hold buffers (tr-1.2b 2,645,
+release-5 2,412 there), setup +20.2 ps at SS and hold +10.1 ps at FF. Its
+detailed route was stopped by the kernel for lack of memory while both
+sign-off runs of tr-1.2b ran beside it, so it has no routed figures.
+
+8. Rule Check and the New Registers' Names
+==========================================
+
+Run ck-1.2 routed tr-1.2b's second post-route round again with the scripts
+of commit 55576c3, stage by stage by hand. The first attempt routed the 118
+nets as before; ``flow/eco_check.tcl`` then found 970 violations in 6 min,
+317 of them between two nets, none between two routed nets and 653 of one
+net, and released 375 held nets (365 of them still held in the next
+attempt). The second attempt routes 483 nets; it was at 66 router
+violations after its fifth iteration, 45 min in, when this record was
+written, and its end and its rule check are not known.
+
+Run eco-ck made the ECO on tr-1.2b's base with the same scripts. Its rule
+check found 38 violations (7 between two nets) after the first attempt and
+134 (19 between two nets) after the second, since the released nets widen
+the checked area into the base's own violations. It was stopped in its third
+attempt. The ECO cannot be clean while its base is not.
+
+The rtl check of tr-1.2b's ECO found the two new registers and the two that
+read them different from the RTL. The new flops are SDFHx1, with QN only,
+and stored their registers' values, so the nets named after the registers
+carried the inverse. Run eco-pol let each new flop store its register's
+inverse, so that the named QN net carries the value, with a spare inverter
+for the logic that reads the inverse (16 spares, 33 nets):
+
+.. code-block:: text
+
+   PASS  crossings    7 of 7 items passed, 87 s
+   PASS  slack        36 of 36 items passed, 162 s
+   PASS  frozen       15 of 15 items passed, 166 s
+   FAIL  equiv        5 of 6 items passed, 220 s
+           fail registers: 2 of 9633 registers' next states differ from the synthesised netlist: enable, read_data[2]
+   PASS  rtl          7 of 7 items passed, 346 s
+
+So rtl now passes and equiv fails on the two registers that read the new
+ones, the reverse of tr-1.2b. The two checks take the new registers' values
+in opposite polarities: equiv as the flop's stored state and rtl as the
+value on the named net. A flop that stores the value with a spare inverter
+driving the named net would satisfy both readings if both checks find the
+register through the inverter; that variant has not been run. The
+commit keeps tr-1.2b's mapping, under which equiv, bench, gatesim and
+mutants pass.
+
+9. Status
 =========
 
-Neither level has been run through the sign-off command, and the base's
-layout was built partly by hand (section 4), so a clean ``make signoff`` is
-still needed. Run eco-bench drew no mutant in the new logic of the patch, so
-the mutant bars say nothing about it yet.
+Neither level gives SIGNOFF PASS yet. What is open for release 1.2:
+
+- The post-route rounds' routes break corner-spacing and end-of-line rules
+  against held wires (section 7). ``flow/eco_check.tcl`` releases the held
+  nets in such violations for another attempt; whether the attempts end
+  clean is not yet known (section 8).
+- The ECO's rtl or equiv check, depending on the new flops' polarity
+  (section 8).
+- The base's sign-off skew is 21.2 ps over release-5's (section 7).
+- The hold buffers: the SRAM clock tap of commit 453efe8 has been judged at
+  the tree repair and global route only (section 6).
+- The committed views are release 1.1's, and ``runs/signoff.csv`` has no row
+  for ``ofd_eco``, so rebuilt and record fail on the ECO until a release
+  build is recorded.
+- Run eco-bench drew no mutant in the new logic of the patch.

@@ -29,7 +29,9 @@ skew at SS from 132.0 to 85.5 ps. The earlier release, 1.0, is commit db9dab6 (r
 **Release 1.2 is in progress, and release 1.1 stays the current release.** Release 1.2 adds spare
 cells to the base and makes CTRL bit 2, STOP_ON_ERROR, a metal-only ECO on the base's final layout
 (Specification, section 4, and Interface Specification, sections 3.5, 6.3, 7 and 9). The flow for
-both levels is on main, and neither level has yet been signed off (`runs/trial-1.2.rst`).
+both levels is on main. Run tr-1.2b, `make signoff` of commit 7f8cf41 from an empty build, built
+both levels; both sign-off runs failed on routing and drc, from the post-route rounds' routes, and
+the ECO's also on rtl, rebuilt and record (`runs/trial-1.2.rst`, section 7).
 
 ## Targets and results
 
@@ -99,33 +101,48 @@ Closed:
 - Release 1.2, as far as it has run (`runs/trial-1.2.rst`): the review table carries DR-18 to
   DR-22. Spare cells: 43 clusters of 15 RVT cells (645 cells, 84.0 um2) on a 23.68 um grid derived
   from the row area, placed FIRM after global placement by `flow/spares.tcl`; stitching,
-  re-stitching and the chain checks leave the 86 unused spare flops out and print their count, and
-  every spare survives the stages to the clock-tree repair unchanged. The post-route rounds route
-  only the nets that they open, with every other wire held (`flow/eco_route.sh`): 17 min with no
-  violation on release-5's first round, against 92 min for the whole-block route. Both rounds
-  repair setup to 22 ps at SS. The STOP_ON_ERROR patch (`eco/rtl.patch`) and bench patch
-  (`eco/tb.patch`) are applied to a copy by `make eco-rtl`; the ECO's bench, coverage and mutants
-  pass in `signoff` (run eco-bench, 16 of 16 bench items). The mapping onto spares
-  (`flow/eco_change.tcl`) and the ECO's configuration (`signoff/ofd_eco.toml`) are written.
+  re-stitching and the chain checks leave the 86 unused spare flops out and print their count. The
+  post-route rounds route only the nets that they open, with every other wire held
+  (`flow/eco_route.sh`), and the router's rule check on the result releases held nets in a
+  violation for another attempt (`flow/eco_check.tcl`). Both rounds repair setup to 22 ps at SS.
+  The STOP_ON_ERROR patch (`eco/rtl.patch`) and bench patch (`eco/tb.patch`) are applied to a copy
+  by `make eco-rtl`, mapped onto 15 spares by `flow/eco_change.tcl`, and signed off by
+  `signoff/ofd_eco.toml`. In run tr-1.2b the ECO's frozen (no cell added, removed, resized or
+  moved), equiv, crossings, slack, bench (16 of 16), coverage, mutants and gatesim checks passed.
+  Each SRAM's clock tap is chosen by measured arrival at FF (commit 453efe8, Specification,
+  section 9.1), which took the hold buffers after the tree repair from 2,583 to 2,202.
+- Document corrections of issue 23: the register handshake's edges (an access takes 8 reg_clk cycles
+  at the shortest), the gated clock during a register access, the reset lengths given in both clocks
+  with the clock range in which 16 core_clk and 8 reg_clk cycles suffice, when FRAMES counts,
+  stopping reg_clk, the extraction corner and the current margins (Interface Specification,
+  sections 5.1, 6.6, 7, 8.1 and 8.4; Specification, sections 9.3 and 16.1; Integration Notes,
+  sections 4, 5, 6 and 11).
 - The worst paths of release 1.1 are in `runs/release-1.1.rst`, section 4, and those of release 1.0
   with the setup margin analysis in `runs/release-2.rst`, sections 4 and 5.
 
 Open:
-- Release 1.2 (`runs/trial-1.2.rst`): run tr-1.2a built the base with spares to its views
-  (setup +22.3 ps at SS and hold +10.2 ps at FF in func, by the project's own scripts), partly by
-  hand, and the ECO on it used 15 spares and rerouted 31 nets on M1 to M4, with the frozen check
-  passing (no cell added, removed, resized or moved, M6 up unchanged, one via on M5 listed). Neither
-  level has been through a full sign-off run, and no clean `make signoff` has run, so the views of
-  release 1.2 and its acceptance are not done. The base has 2,679 hold buffers, 5.9% above
-  release-5's and over the 2% of the acceptance rule, all of the rise at the SRAM write-data
-  inputs, with no remedy run yet. No mutant was drawn in the patch's new logic, and the ECO's bench
-  moves three datapath runs to further runs, which do not count at a release.
+- Release 1.2 (`runs/trial-1.2.rst`, sections 6 to 8). Run tr-1.2b's base sign-off failed
+  routing (245 corner-spacing and end-of-line violations, 218 of them on nets that the post-route
+  rounds routed against held wires) and drc (120 matching markers in the sampled windows); the
+  rule check of commit 55576c3 releases the held nets in them for another attempt; on one round
+  it found 317 violations between two nets, and the attempt after it had not ended when the
+  session closed. The ECO's rtl check fails on the four registers that it touches (enable,
+  read_data[2], u_reg_port.write_data[2], u_regs.stop_on_error) while equiv passes; with the new
+  flops storing the inverse (run eco-pol, not committed) rtl passes and equiv fails on enable and
+  read_data[2], so the two checks read the QN-only flops' named nets in opposite polarities.
+  The base's sign-off skew is 106.7 ps, 21.2 ps over release-5's (a single register,
+  `beat_step[0]`, behind a cloned gate and four delay buffers), and its hold buffers 2,678, 5.9%
+  over; the new SRAM clock tap is judged only at the tree repair and global route (2,265 hold
+  buffers there, release-5 2,412). Setup +26.1 ps at SS and hold +10.1 ps at FF, and cells, area
+  and standard-cell power within 0.4% of release-5's. The committed views are release 1.1's, and
+  `runs/signoff.csv` has no ECO row. No mutant was drawn in the patch's new logic, and the ECO's
+  bench moves three datapath runs to further runs, which do not count at a release.
 - The cause of release-5's DRT-1231 inside the router is not known. It did not recur when the same
   round was routed with the untouched wires held, and a DRT-1231 on an opened net still starts the
   round's route again with the named cell's nets released.
-- The SRAM write-data inputs carry 1,608 of the 2,530 hold buffers, now the largest class. A lower
-  tree-stage hold margin for them alone was not tried, since the repair takes one margin for
-  every endpoint.
+- The SRAM write-data inputs carry 1,608 of release-5's 2,530 hold buffers. The SRAMs were clocked
+  35 to 50 ps after their write-data registers at FF; the measured tap of commit 453efe8 brings them
+  within 15 ps of those registers' mean arrival (`runs/trial-1.2.rst`, section 6).
 - The Liberty views take their values from flat timing of the block, which the abstract check
   also reads, so the check shows that a chip's timer reads the views as written rather than
   characterizing them independently. No chip-level timing against the views has been run.
