@@ -376,6 +376,16 @@ passed. It failed:
   traced; both new flops are SDFHx1 with QN only, and their QN nets carry
   the RTL names.
 
+The own checks (``make own-checks`` and ``make own-checks-eco``) passed
+xcheck, scan-shift (9 chains), chain-order (9,632 flops in the base, 9,634
+in the ECO, each in the listed order), vt-mix and idle power (0.307 and
+0.308 mW, 1.03%) on both levels. check-abstract failed on the base, since the
+open outputs of unused spares have no parasitics; with
+``scripts/check_abstract.tcl`` counting those outputs (602 at SS) it passed
+the LEF, SS and FF on the base's views. On the ECO's views, run before that
+change, the LEF and FF passed and SS reported 587 problems, which have not
+been read yet.
+
 The base against release-5, from the sign-off report (``report.json``) of the
 base's run, ``scripts/hold_buffers.tcl`` on the stage databases and
 ``scripts/vt_mix.tcl``:
@@ -469,6 +479,8 @@ Neither level gives SIGNOFF PASS yet. What is open for release 1.2:
 - The ECO's rtl or equiv check, depending on the new flops' polarity
   (section 8).
 - The base's sign-off skew is 21.2 ps over release-5's (section 7).
+- check-abstract on the ECO's views: 587 problems at SS, not yet read
+  (section 7).
 - The hold buffers: the SRAM clock tap of commit 453efe8 has been judged at
   the tree repair and global route only (section 6).
 - The committed views are release 1.1's, and ``runs/signoff.csv`` has no row

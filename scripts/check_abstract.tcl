@@ -392,18 +392,25 @@ if {$side eq "flat"} {
     }
     read_spef $views_dir/ofd_$corner.spef
 
-    # Unused inputs (most of reg_wdata) drive no net, so they have no parasitics.
+    # Unused inputs (most of reg_wdata) drive no net, so they have no
+    # parasitics, and neither do the open outputs of unused spare cells.
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
     set annotation [sta::redirect_string_end]
     set unloaded 0
+    set open_spares 0
     foreach line [split $annotation \n] {
         if {![regexp {^\s+(\S+)\s*$} $line -> driver]} {
             continue
         }
         set bterm [[ord::get_db_block] findBTerm $driver]
+        set iterm [[ord::get_db_block] findITerm $driver]
         if {$bterm ne "NULL" && ([$bterm getNet] eq "NULL" || [[$bterm getNet] getITermCount] == 0)} {
             incr unloaded
+        } elseif {$iterm ne "NULL" && [string match spare_* [[$iterm getInst] getName]]
+                  && ([$iterm getNet] eq "NULL" || ([[$iterm getNet] getITermCount] == 1
+                      && [[$iterm getNet] getBTermCount] == 0))} {
+            incr open_spares
         } else {
             fail "net of $driver has no parasitics in ofd_$corner.spef"
         }
@@ -411,7 +418,7 @@ if {$side eq "flat"} {
     if {![regexp {Found 0 partially unannotated drivers} $annotation]} {
         fail "the SPEF annotates some nets partly: [string trim [lindex [split $annotation \n] end-1]]"
     }
-    puts "check-abstract: $corner SPEF annotates every loaded net, $unloaded input ports drive no net"
+    puts "check-abstract: $corner SPEF annotates every loaded net, $unloaded input ports and $open_spares open spare outputs drive no load"
 
     # Supplies are pins of the block, not of its timing
     set supplies {}

@@ -135,7 +135,8 @@ Open:
   over; the new SRAM clock tap is judged only at the tree repair and global route (2,265 hold
   buffers there, release-5 2,412). Setup +26.1 ps at SS and hold +10.1 ps at FF, and cells, area
   and standard-cell power within 0.4% of release-5's. The committed views are release 1.1's, and
-  `runs/signoff.csv` has no ECO row. No mutant was drawn in the patch's new logic, and the ECO's
+  `runs/signoff.csv` has no ECO row. check-abstract reports 587 problems at SS on the ECO's views,
+  not yet read. No mutant was drawn in the patch's new logic, and the ECO's
   bench moves three datapath runs to further runs, which do not count at a release.
 - The cause of release-5's DRT-1231 inside the router is not known. It did not recur when the same
   round was routed with the untouched wires held, and a DRT-1231 on an opened net still starts the
