@@ -256,14 +256,20 @@ touch $data_port_net
 
 # ---------------------------------------------------------------- new registers
 
-# Used spares keep their names. The new registers' output nets take the
-# RTL's names, by which the checks find them.
+# Used spares keep their names. The scan flop has QN only, so a spare
+# inverter after each new flop drives a net with the register's RTL name
+# and value, by which the checks find it; the logic reads the QN nets.
+# Named directly, the QN nets carried the inverse, and the sign-off rtl
+# check of run tr-1.2b found the two registers and the two that read them
+# different from the RTL (runs/trial-1.2.rst, section 8).
 set data_flop [take_spare flop $write_flop]
 set stop_flop [take_spare flop $enable_flop]
-set data_q_n  [new_net {u_reg_port.write_data\[2\]}]
-set stop_q_n  [new_net {u_regs.stop_on_error}]
+set data_q_n  [new_net eco_write_data_2_n]
+set stop_q_n  [new_net eco_stop_on_error_n]
 connect $data_flop QN $data_q_n
 connect $stop_flop QN $stop_q_n
+gate inv $write_flop  [new_net {u_reg_port.write_data\[2\]}] [list A $data_q_n]
+gate inv $enable_flop [new_net {u_regs.stop_on_error}] [list A $stop_q_n]
 
 # Write data bit 2, held on reg_clk like bit 1
 set data_in   [new_net eco_write_data_2_in]

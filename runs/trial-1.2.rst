@@ -47,15 +47,17 @@ att-1.2d   Earliest measured tap at FF, no earlier than the       Clock-tree rep
            earliest register (commit 453efe8)
 tr-1.2c    ``make signoff`` in a fresh clone of commit 453efe8    Global route (section 7)
            with an empty build folder
-ck-1.2     ``flow/eco_check.tcl`` (commit 55576c3) on tr-1.2b's   Second attempt unfinished
+ck-1.2     ``flow/eco_check.tcl`` (commit 55576c3) on tr-1.2b's   Rule check after attempt 2
            second post-route round, routed again with             (section 8)
-           ``flow/eco_route.sh``
+           ``flow/eco_route.sh``, two attempts
 eco-ck     The ECO's change and route of commit 55576c3 on        Stopped in attempt 3 (section 8)
            tr-1.2b's base, by hand
 eco-pol    The ECO with each new flop storing its register's      rtl passes, equiv fails
            inverse (not committed), routed without the rule       (section 8)
            check; ``signoff --only
            lock,equiv,rtl,frozen,crossings,slack``
+eco-inv    The ECO with a spare inverter after each new flop,     All six checks pass (section 8)
+           the same route and checks, then ``--only crossings``
 =========  =====================================================  ==================================
 
 3. Spare Cells
@@ -432,9 +434,13 @@ of commit 55576c3, stage by stage by hand. The first attempt routed the 118
 nets as before; ``flow/eco_check.tcl`` then found 970 violations in 6 min,
 317 of them between two nets, none between two routed nets and 653 of one
 net, and released 375 held nets (365 of them still held in the next
-attempt). The second attempt routes 483 nets; it was at 66 router
-violations after its fifth iteration, 45 min in, when this record was
-written, and its end and its rule check are not known.
+attempt). The second attempt routed 483 nets with no router violation in
+51 min, and its rule check then found 1,145 violations, 501 between a held
+net and another, 4 between routed nets and 640 of one net, and released 385
+held nets. The released nets, routed as regular ones, meet further held
+nets in the same way, so releasing does not converge here: 317 violations
+between two nets became 501. The round's route needs the rules applied
+against every neighbour, not only against the nets it releases.
 
 Run eco-ck made the ECO on tr-1.2b's base with the same scripts. Its rule
 check found 38 violations (7 between two nets) after the first attempt and
@@ -462,10 +468,22 @@ So rtl now passes and equiv fails on the two registers that read the new
 ones, the reverse of tr-1.2b. The two checks take the new registers' values
 in opposite polarities: equiv as the flop's stored state and rtl as the
 value on the named net. A flop that stores the value with a spare inverter
-driving the named net would satisfy both readings if both checks find the
-register through the inverter; that variant has not been run. The
-commit keeps tr-1.2b's mapping, under which equiv, bench, gatesim and
-mutants pass.
+driving the named net satisfies both readings. Run eco-inv made it so
+(17 spares, 35 nets), and lock, frozen, slack, equiv and rtl passed:
+
+.. code-block:: text
+
+   PASS  frozen       15 of 15 items passed, 93 s
+   PASS  slack        36 of 36 items passed, 141 s
+   PASS  equiv        6 of 6 items passed, 165 s
+   PASS  rtl          7 of 7 items passed, 322 s
+
+The crossing check then finds the new flops by their instance names, so the
+ECO's [[crossing]] entry names ``spare_37_flop_1`` (write data bit 2) and
+``spare_38_flop_0`` (STOP_ON_ERROR), with which ``--only crossings`` passed
+7 of 7. Commit ``flow/eco_change.tcl`` and ``signoff/ofd_eco.toml`` hold
+this variant. Its bench, gatesim and the other checks have not been run on
+it.
 
 9. Status
 =========
@@ -473,11 +491,11 @@ mutants pass.
 Neither level gives SIGNOFF PASS yet. What is open for release 1.2:
 
 - The post-route rounds' routes break corner-spacing and end-of-line rules
-  against held wires (section 7). ``flow/eco_check.tcl`` releases the held
-  nets in such violations for another attempt; whether the attempts end
-  clean is not yet known (section 8).
-- The ECO's rtl or equiv check, depending on the new flops' polarity
-  (section 8).
+  against held wires (section 7). ``flow/eco_check.tcl`` finds them with
+  the router's rule check, but releasing the held nets in them for another
+  attempt does not converge (section 8).
+- The ECO variant with inverters after the new flops (section 8) has
+  passed frozen, slack, equiv, rtl and crossings only.
 - The base's sign-off skew is 21.2 ps over release-5's (section 7).
 - check-abstract on the ECO's views: 587 problems at SS, not yet read
   (section 7).

@@ -108,11 +108,14 @@ reason = "request and acknowledge levels of the four-phase register handshake (S
 # low; the core uses them only in the cycle that the synchronized request
 # performs the access. The read data is held by the core from the perform
 # cycle until the request falls, and reg_rdata loads it only on the
-# synchronized acknowledge.
+# synchronized acknowledge. The new flops keep their spare names, which
+# the crossing check reads: spare_37_flop_1 holds write data bit 2 and
+# spare_38_flop_0 STOP_ON_ERROR, as flow/eco_change.tcl took them on the
+# base of run tr-1.2b (its report lists the spares that it takes).
 [[crossing]]
 scheme = "qualified"
-from   = ["address", "u_reg_port.write", "u_reg_port.write_data"]
-to     = ["discard", "enable", "read_data", "u_regs.error", "u_regs.stop_on_error"]
+from   = ["address", "u_reg_port.write", "u_reg_port.write_data", "spare_37_flop_1"]
+to     = ["discard", "enable", "read_data", "u_regs.error", "spare_38_flop_0"]
 reason = "held register-port request, used by the core only when the synchronized request performs the access"
 
 [[crossing]]

@@ -124,12 +124,12 @@ Open:
 - Release 1.2 (`runs/trial-1.2.rst`, sections 6 to 8). Run tr-1.2b's base sign-off failed
   routing (245 corner-spacing and end-of-line violations, 218 of them on nets that the post-route
   rounds routed against held wires) and drc (120 matching markers in the sampled windows); the
-  rule check of commit 55576c3 releases the held nets in them for another attempt; on one round
-  it found 317 violations between two nets, and the attempt after it had not ended when the
-  session closed. The ECO's rtl check fails on the four registers that it touches (enable,
-  read_data[2], u_reg_port.write_data[2], u_regs.stop_on_error) while equiv passes; with the new
-  flops storing the inverse (run eco-pol, not committed) rtl passes and equiv fails on enable and
-  read_data[2], so the two checks read the QN-only flops' named nets in opposite polarities.
+  rule check of commit 55576c3 finds them, but releasing the held nets in them for another
+  attempt does not converge (317 violations between two nets became 501 on one round). The
+  ECO's rtl check failed on the four registers that it touches, since the new QN-only flops'
+  named nets carried the inverse; with a spare inverter after each new flop (commit below, run
+  eco-inv) frozen, slack, equiv, rtl and crossings pass, and the ECO's other checks have not been
+  run on it.
   The base's sign-off skew is 106.7 ps, 21.2 ps over release-5's (a single register,
   `beat_step[0]`, behind a cloned gate and four delay buffers), and its hold buffers 2,678, 5.9%
   over; the new SRAM clock tap is judged only at the tree repair and global route (2,265 hold
