@@ -103,12 +103,13 @@ Closed:
   from the row area, placed FIRM after global placement by `flow/spares.tcl`; stitching,
   re-stitching and the chain checks leave the 86 unused spare flops out and print their count. The
   post-route rounds route only the nets that they open, with every other wire held
-  (`flow/eco_route.sh`), and the router's rule check on the result releases held nets in a
-  violation for another attempt (`flow/eco_check.tcl`). Both rounds repair setup to 22 ps at SS.
+  (`flow/eco_route.sh`; their rule violations are open, below). Both rounds repair setup to 22 ps
+  at SS.
   The STOP_ON_ERROR patch (`eco/rtl.patch`) and bench patch (`eco/tb.patch`) are applied to a copy
   by `make eco-rtl`, mapped onto 15 spares by `flow/eco_change.tcl`, and signed off by
   `signoff/ofd_eco.toml`. In run tr-1.2b the ECO's frozen (no cell added, removed, resized or
   moved), equiv, crossings, slack, bench (16 of 16), coverage, mutants and gatesim checks passed.
+  `scripts/check_abstract.tcl` passes over the open outputs of unused spares.
   Each SRAM's clock tap is chosen by measured arrival at FF (commit 453efe8, Specification,
   section 9.1), which took the hold buffers after the tree repair from 2,583 to 2,202.
 - Document corrections of issue 23: the register handshake's edges (an access takes 8 reg_clk cycles
