@@ -423,6 +423,8 @@ skew has been run.
 Run tr-1.2c, ``make signoff`` of commit 453efe8, repeated att-1.2d to the
 tree repair and reached global route with 2,265 hold buffers (tr-1.2b 2,645,
 release-5 2,412 there), setup +20.2 ps at SS and hold +10.1 ps at FF. Its
+core_clk skew there was 99.1 ps in the flow's estimate, against tr-1.2b's
+88.5 ps, with ``beat_step[0]`` the latest register in both. Its
 detailed route was stopped by the kernel for lack of memory while both
 sign-off runs of tr-1.2b ran beside it, so it has no routed figures.
 
