@@ -17,9 +17,10 @@ GROUTE_INPUTS = flow/groute.tcl flow/hold_classes.tcl flow/corners.tcl flow/summ
                 $(FLOW_COMMON) $(CONSTRAINTS) $(STAMPS)/cts.sha
 ROUTE_INPUTS  = flow/route.tcl $(FLOW_COMMON) $(STAMPS)/groute.sha
 ECO_ROUTE     = flow/eco_route.sh flow/eco_export.tcl flow/eco_route.tcl flow/eco_import.tcl flow/eco_check.tcl flow/eco_wires.tcl
-ECO_INPUTS    = flow/eco.tcl flow/eco_steps.tcl $(ECO_ROUTE) flow/hold_classes.tcl flow/corners.tcl flow/summary.tcl flow/modes.tcl flow/parasitics.tcl \
+ROUND_ROUTE   = flow/round_route.sh flow/round_route.tcl
+ECO_INPUTS    = flow/eco.tcl flow/eco_steps.tcl $(ROUND_ROUTE) flow/hold_classes.tcl flow/corners.tcl flow/summary.tcl flow/modes.tcl flow/parasitics.tcl \
                 $(FLOW_COMMON) $(CONSTRAINTS) $(STAMPS)/route.sha
-ECO_NETS_INPUTS = flow/eco_nets.tcl flow/eco_steps.tcl $(ECO_ROUTE) flow/extract.tcl flow/corners.tcl flow/summary.tcl \
+ECO_NETS_INPUTS = flow/eco_nets.tcl flow/eco_steps.tcl $(ROUND_ROUTE) flow/extract.tcl flow/corners.tcl flow/summary.tcl \
                 flow/modes.tcl flow/parasitics.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(STAMPS)/eco.sha
 FINISH_INPUTS = flow/finish.tcl flow/layout_picture.py $(FLOW_COMMON) $(STAMPS)/eco_nets.sha
 VIEWS_INPUTS  = flow/views.tcl flow/model_ocv.tcl flow/signoff_derates.tcl flow/corners.tcl flow/parasitics.tcl $(FLOW_COMMON) \
@@ -69,17 +70,16 @@ $(BUILD)/6_1_groute.odb: $(STAMPS)/groute.sha | $(BUILD)/5_2_cts.odb
 $(BUILD)/6_2_route.odb: $(STAMPS)/route.sha | $(BUILD)/6_1_groute.odb
 	$(call run,6_2_route,$(OPENROAD) flow/route.tcl)
 
-# Each round routes only the nets that it opened, with every other wire
-# held (flow/eco_route.sh).
+# Each round's route runs the router on the whole block (flow/round_route.sh).
 $(BUILD)/6_3_eco.odb: $(STAMPS)/eco.sha | $(BUILD)/6_2_route.odb
 	$(call run,6_3_eco,$(OPENROAD) flow/eco.tcl)
-	$(call run,6_3_eco_route,flow/eco_route.sh eco $(BUILD_DIR)/6_3_eco_open.odb $(BUILD_DIR)/6_3_eco.odb)
+	$(call run,6_3_eco_route,flow/round_route.sh eco $(BUILD_DIR)/6_3_eco_open.odb $(BUILD_DIR)/6_3_eco.odb)
 
 # The second round starts from the first round's extracted wires.
 $(BUILD)/6_4_eco_nets.odb: $(STAMPS)/eco_nets.sha | $(BUILD)/6_3_eco.odb
 	$(call run,6_4_extract,STAGE=6_3_eco $(OPENROAD) flow/extract.tcl)
 	$(call run,6_4_eco_nets,ECO_IN=6_3_eco ECO_OUT=6_4_eco_nets $(OPENROAD) flow/eco_nets.tcl)
-	$(call run,6_4_eco_nets_route,flow/eco_route.sh 6_4_eco_nets $(BUILD_DIR)/6_4_eco_nets_open.odb $(BUILD_DIR)/6_4_eco_nets.odb)
+	$(call run,6_4_eco_nets_route,flow/round_route.sh 6_4_eco_nets $(BUILD_DIR)/6_4_eco_nets_open.odb $(BUILD_DIR)/6_4_eco_nets.odb)
 
 .PHONY: groute route eco eco-nets
 groute: $(BUILD)/6_1_groute.odb

@@ -13,15 +13,6 @@ read_db $::env(ECO_OPEN)
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 
-proc read_list {path} {
-    if {![file exists $path]} {
-        return {}
-    }
-    set stream [open $path]
-    set names [split [string trim [read $stream]] "\n"]
-    close $stream
-    return $names
-}
 
 proc routable {net} {
     expr {[$net getSigType] ni {POWER GROUND}

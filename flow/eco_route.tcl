@@ -51,6 +51,28 @@ foreach net [$block getNets] {
 }
 puts "$name: $held nets held with $shapes shapes, [dict size $route_nets] nets to route"
 
+# ---------------------------------------------------------------- blockages
+
+# Each violation that the rule check of an earlier attempt found between
+# a routed net and a held one is a routing blockage on its layer, one
+# line a box in database units (flow/eco_check.tcl). The blockages stay
+# in this session: the routed nets alone go back into the database.
+set blockages 0
+if {[file exists $work/blockages.txt]} {
+    set stream [open $work/blockages.txt]
+    foreach line [split [string trim [read $stream]] "\n"] {
+        lassign $line layer_name x0 y0 x1 y1
+        set layer [[[ord::get_db] getTech] findLayer $layer_name]
+        if {$layer eq "NULL"} {
+            error "$name: blockage on unknown layer $layer_name"
+        }
+        odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+        incr blockages
+    }
+    close $stream
+}
+puts "$name: $blockages blockages of earlier attempts"
+
 # ---------------------------------------------------------------- route
 
 set_routing_layers -signal $::env(ECO_LAYERS) -clock $::env(ECO_LAYERS)
@@ -92,7 +114,14 @@ set entries [lrange [regexp -all -inline -line {^violation type:.*(?:\n\t.*)*} [
 close $stream
 set report {}
 set pin_only 0
+set at_blockage 0
 foreach entry $entries {
+    # A violation against a blockage of this session is not in the
+    # database; the rule check after the import finds what stands there.
+    if {[regexp {obstruction:} $entry]} {
+        incr at_blockage
+        continue
+    }
     set own 1
     foreach {- net_name} [regexp -all -inline {net:(\S+)} $entry] {
         set net [$block findNet $net_name]
@@ -111,32 +140,56 @@ foreach entry $entries {
         append report $entry "\n"
     }
 }
+
 set violations [regexp -all -line {^violation type:} $report]
+if {$at_blockage} {
+    puts "$name: $at_blockage router violations against the session's blockages"
+}
 # A held net in a violation is released, and a released neighbour in one
-# keeps its wires next time, since they were legal before the round.
+# keeps its wires next time, since they were legal before the round. An
+# attempt is made again only when that changes what it routes, and never
+# after the last: a violation left then is written with the route, and
+# the round's report lists it.
 if {$violations} {
+    set released_before [read_list $work/release.txt]
+    set kept_before [read_list $work/keep.txt]
     set released {}
     set kept {}
     foreach {- net_name} [regexp -all -inline {net:(\S+)} $report] {
         if {![dict exists $route_nets $net_name]} {
-            dict set released $net_name 1
-        } elseif {[dict get $route_nets $net_name] eq "neighbour"} {
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
+            }
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && $net_name ni $released_before} {
+                dict set released $net_name 1
+            }
+        } elseif {[dict get $route_nets $net_name] eq "neighbour" && $net_name ni $kept_before} {
             dict set kept $net_name 1
         }
     }
-    set stream [open $work/release.txt a]
-    foreach net_name [dict keys $released] {
-        puts $stream $net_name
+    puts "$name: $violations router violations, [dict size $released] held signal nets in them not released\
+        before, and [dict size $kept] released neighbours not kept before"
+    if {([dict size $released] || [dict size $kept]) && ![info exists ::env(ECO_LAST_ATTEMPT)]} {
+        set stream [open $work/release.txt a]
+        foreach net_name [dict keys $released] {
+            puts $stream $net_name
+        }
+        close $stream
+        set stream [open $work/keep.txt a]
+        foreach net_name [dict keys $kept] {
+            puts $stream $net_name
+        }
+        close $stream
+        puts "$name: those held nets are released and those neighbours kept for the next attempt"
+        exit 3
     }
-    close $stream
-    set stream [open $work/keep.txt a]
-    foreach net_name [dict keys $kept] {
-        puts $stream $net_name
-    }
-    close $stream
-    puts "$name: $violations router violations, [dict size $released] held nets in them released and\
-        [dict size $kept] neighbours kept for the next attempt"
-    exit 3
+}
+set stream [open $work/router_left.txt w]
+puts $stream $violations
+close $stream
+if {$violations} {
+    puts "$name: $violations router violations written with the route (report $work/drc.rpt)"
 }
 
 write_def $work/routed.def

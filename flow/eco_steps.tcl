@@ -34,7 +34,7 @@ proc eco_open {} {
 
 # Only new and resized cells move in legalization, and the wires of every
 # net on them are taken out. The database is written with its new global
-# routes and the list of changed cells, and flow/eco_route.sh routes it.
+# routes, and flow/round_route.sh routes it.
 proc eco_reroute {reports name open_db} {
     global eco_spacers eco_before
     set block [ord::get_db_block]
@@ -98,14 +98,6 @@ proc eco_reroute {reports name open_db} {
     check_placement -verbose
     puts "$name: [llength $changed] cells new or resized, [dict size $nets] nets rerouted,\
         $restored of [llength $eco_spacers] fill cells kept"
-
-    set work $::env(BUILD_DIR)/eco_route/$name
-    file mkdir $work
-    set stream [open $work/changed.txt w]
-    foreach inst $changed {
-        puts $stream [$inst getName]
-    }
-    close $stream
 
     global_route -end_incremental -congestion_report_file $reports/${name}_congestion.rpt
     write_db $open_db

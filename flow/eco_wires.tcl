@@ -58,3 +58,14 @@ proc read_route_nets {path} {
     close $stream
     return $route_nets
 }
+
+# The lines of a list file, none if it does not exist
+proc read_list {path} {
+    if {![file exists $path]} {
+        return {}
+    }
+    set stream [open $path]
+    set names [split [string trim [read $stream]] "\n"]
+    close $stream
+    return $names
+}
