@@ -143,18 +143,24 @@ include flow/backend.mk
 
 # ---------------------------------------------------------------- sign-off
 
-# A release run starts from empty build folders, builds the base and the
-# ECO to their views and runs both sign-off runs and the own checks on both
-# layouts.
+# A release run starts from empty build folders, builds the base to its
+# views and runs its sign-off run and own checks, then builds the ECO on the
+# base's final layout and does the same for it. A level that fails its
+# sign-off does not stop the other's, and the exit status is that of all.
 .PHONY: signoff own-checks own-checks-eco
 signoff:
 	rm -rf $(BUILD) $(ECO_BUILD) build/signoff/ofd build/signoff/ofd_eco
-	$(MAKE) --no-print-directory backend eco-backend
+	$(MAKE) --no-print-directory backend
 	status=0; \
 	signoff run signoff/ofd.toml -j $(SIGNOFF_J) || status=1; \
-	signoff run signoff/ofd_eco.toml -j $(SIGNOFF_J) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory -k own-checks-eco || status=1; \
+	if $(MAKE) --no-print-directory eco-backend; then \
+	    signoff run signoff/ofd_eco.toml -j $(SIGNOFF_J) || status=1; \
+	    $(MAKE) --no-print-directory -k own-checks-eco || status=1; \
+	else \
+	    echo "signoff: the ECO level did not build, so it has no sign-off run" >&2; \
+	    status=1; \
+	fi; \
 	exit $$status
 
 # The own checks of one level: its build folder, its RTL and the floorplan

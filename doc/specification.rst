@@ -987,11 +987,14 @@ Global routing         Routing, slew and capacitance repair in at most three rou
                        with 20 ps in hand, hold repair
 Detailed routing       Decap and fill, detailed routing, extraction
 ECO                    Two rounds on the routed layout, each from extracted parasitics. The first
-                       buffers slow register clock pins and repairs slew, setup with 20 ps in
+                       buffers slow register clock pins and repairs slew, setup with 22 ps in
                        hand and hold; the second splits the nets whose extracted slew still
-                       exceeds 280 ps and repairs setup with 20 ps in hand and hold with a
-                       10 ps margin. Each round is routed in a session of its own, which
-                       starts again from the round's global routes after a DRT-1231
+                       exceeds 280 ps and repairs setup with 22 ps in hand and hold with a
+                       10 ps margin. Each round is routed in a session of its own, in which
+                       the router runs on the whole block and may move a neighbour to meet a
+                       rule, and which starts again from the round's global routes after a
+                       DRT-1231. A violation that the router leaves is written with the
+                       route and counted in the round's report, and the sign-off run judges it
 Fill and views         Fill, GDS, LEF, late and early Liberty at SS and FF with the
                        sign-off derates, netlist, SPEF. The LEF and the four Liberty
                        views are also committed in ``views/``, and the sign-off run

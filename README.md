@@ -177,7 +177,7 @@ KLayout and Python 3.
 | `make stitch`, `make tree`, `make restitch`, `make cts`, `make groute`, `make route`, `make eco`, `make eco-nets`, `make finish`, `make views` | The stages after placement; `make backend` runs them all |
 | `make eco-rtl`, `make eco-synth` | The patched copy of the RTL and bench in `build/ofd-eco/src/`, and its synthesis, the ECO's equivalence reference |
 | `make eco-change`, `make eco-finish`, `make eco-views` | The ECO on the base's final layout, its GDS and its views in `build/ofd-eco/`; `make eco-backend` runs them all |
-| `make signoff` | Empties `build/ofd` and `build/ofd-eco`, builds both levels to their views, runs `signoff run` on `signoff/ofd.toml` and `signoff/ofd_eco.toml`, and the own checks of both |
+| `make signoff` | Empties `build/ofd` and `build/ofd-eco`, builds the base to its views and runs `signoff run` on `signoff/ofd.toml` and its own checks, then builds the ECO and does the same with `signoff/ofd_eco.toml`; exits 1 if any of them fails |
 | `make own-checks`, `make own-checks-eco` | Scan shift through every chain, the chain list against the netlist in order, four-state checks of the RTL and the netlist, Vt mix and idle power ratio on the routed layout, and the abstract check, for the base and for the ECO |
 | `make bench-eco` | Bench, coverage and mutants of the ECO configuration on the patched copy |
 | `make check-abstract` | The committed LEF against the floorplan, and each Liberty view against flat timing of the routed block |
