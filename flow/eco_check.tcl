@@ -83,6 +83,9 @@ if {[llength $entries] != [regexp -all -line {^violation type:} $text]} {
 
 set dbu [$block getDbUnitsPerMicron]
 set grid [$block getGCellGrid]
+if {$grid eq "NULL"} {
+    error "$name: the database has no global-route grid"
+}
 set tile_x {}
 set tile_y {}
 foreach {axis positions} [list x [$grid getGridX] y [$grid getGridY]] {
