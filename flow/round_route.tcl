@@ -11,7 +11,10 @@
 # violations against them, which the router does not check against
 # special wiring.
 source [file join [file dirname [info script]] settings.tcl]
-set_thread_count 8
+# The route is the only job of its stage and takes about 25 GB, so no
+# second route runs beside it; twelve threads leave three cores free. The
+# count is fixed, so that a route repeats exactly.
+set_thread_count 12
 
 set name    $::env(ROUND_NAME)
 set reports $build_dir/reports
