@@ -61,6 +61,10 @@ att-1.2c   (8)        clock tree    +22.4       0          +15.0     -          
 att-1.2d   453efe8    clock tree    +21.2       0          +14.5     -           -      -            trial-1.2.rst
 tr-1.2c    453efe8    clock tree    +21.2       0          +14.5     -           -      -            trial-1.2.rst
 tr-1.2c    453efe8    global route  +20.2       0          +10.1     0           -      -            trial-1.2.rst
+rr-1.2     (9)        clock tree    +21.2       0          +14.5     -           -      -            trial-1.2.rst
+rr-1.2     (9)        global route  +20.2       0          +10.1     0           -      -            trial-1.2.rst
+rr-1.2     (9)        detail route  +23.8       0          +6.1      -           0      -            trial-1.2.rst
+rr-1.2     (9)        ECO, round 1  +22.5       0          +5.9      -           0      -            trial-1.2.rst
 =========  =========  ============  ==========  =========  ========  ==========  =====  ===========  ===================================
 
 (1) The commit that adds ``flow/cts.tcl`` and ``flow/route.tcl``.
@@ -89,3 +93,8 @@ placement, to the tree repair.
 (8) Variants of the SRAM clock tap in ``flow/cts.tcl`` on commit 76d9b11,
 run from tr-1.2b's stitched database and not committed; att-1.2d is the
 variant that commit 453efe8 holds.
+
+(9) Commit b239d45 up to the detailed route, then commit 9cb059f from the
+same build. The detail-route row is the extracted layout before the first
+post-route round, and the round-1 row the extracted layout after it; their
+DRC column is the router's count.

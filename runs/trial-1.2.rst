@@ -14,7 +14,7 @@ RTL, testbench, constraints, outline, floorplan and clock-tree plan of release
 Change              Script                      Work
 ==================  ==========================  ==============================================
 Spare cells         ``flow/spares.tcl``         Clusters after global placement, FIRM
-Post-route rounds   ``flow/eco_route.sh``       Only the opened nets are routed, other wires held
+Post-route rounds   ``flow/round_route.sh``     The router on the whole block (section 9)
 Setup floor         ``flow/eco.tcl``            Both rounds repair setup to 22 ps at SS
 ==================  ==========================  ==============================================
 
@@ -58,6 +58,9 @@ eco-pol    The ECO with each new flop storing its register's      rtl passes, eq
            lock,equiv,rtl,frozen,crossings,slack``
 eco-inv    The ECO with a spare inverter after each new flop,     All six checks pass (section 8)
            the same route and checks, then ``--only crossings``
+gcd-*      Round routes on the kit's example design ``gcd``       Section 10
+rr-1.2     ``make route`` in a fresh clone of commit b239d45,     Second post-route round's route
+           then ``make backend`` at commit 9cb059f                (section 9)
 =========  =====================================================  ==================================
 
 3. Spare Cells
@@ -487,15 +490,129 @@ ECO's [[crossing]] entry names ``spare_37_flop_1`` (write data bit 2) and
 this variant. Its bench, gatesim and the other checks have not been run on
 it.
 
-9. Status
-=========
+9. Post-Route Rounds on the Whole Block
+=======================================
+
+``make signoff`` of commit b239d45 stopped in the base's first post-route
+round. The held-wire route of ``flow/eco_route.sh`` left one router
+violation that named no net that it could release, repeated the same
+attempt four times and exited 1, so the build reached no sign-off run. The
+runs below look for the cause of the held-wire route's rule violations and
+try the two ways of routing a round. Runs gcd-* use the kit's example design
+``gcd`` of OpenROAD-flow-scripts, routed by its stock flow (337 signal nets
+and 430 cells), with the wires of every fourth signal net taken out (106
+nets), 4 threads.
+
+=============  ==============================================================  ======================================
+Run            What                                                            Result
+=============  ==============================================================  ======================================
+gcd-base       ``drt::check_drc`` on the stock routed ``gcd``, whose router    5 markers, all within 30 nm of a
+               reported 0 violations                                           line of the check's tiles
+gcd-held       ``flow/eco_export.tcl``, ``eco_route.tcl``, ``eco_import.tcl``  Router 0 violations; the check after
+               and ``eco_check.tcl`` of b239d45, one attempt                   the import 14 markers, 10 of them
+                                                                               between two nets with a held one
+gcd-session    ``drt::check_drc`` in a session read from gcd-held's routed     0 markers
+               DEF, with the held nets as special wiring
+gcd-regular    The same route with the held nets left regular and without      42 router violations after 40
+               global routes                                                   iterations
+gcd-plain      ``flow/round_route.sh`` (whole block, every net regular)        Router 0 violations; the check
+                                                                               the 5 markers of gcd-base; 7 of
+                                                                               the 337 other nets changed
+gcd-m7         ``flow/eco_route.sh`` of commit d84b422 on M2 to M7             4 attempts: 9, 2, 1, 0 violations
+                                                                               between a routed and a held net
+gcd-m4         The same on M2 to M4                                            4 attempts: 10, 6, 3, 2; written
+                                                                               with the route and listed
+=============  ==============================================================  ======================================
+
+gcd-session shows the cause: a rule check run in the route session, where
+the held nets are special wiring, reports none of the corner-spacing and
+end-of-line violations that the same check finds once every net is regular
+again. The router therefore does not see them either, and a released net
+that is routed against held wires meets new ones, which is why releasing
+did not converge on tr-1.2b's rounds (section 8). gcd-regular shows that
+held nets cannot simply stay regular: without global routes the router
+cannot move them, and it ends with violations that it cannot repair.
+
+gcd-plain is release 1.1's way, the router on the whole block with every
+net regular: it routed the 106 nets with no violation and left the check
+with gcd-base's markers only. It changed 7 of the 337 untouched nets,
+among them two clock nets and one signal net that gained an M5 wire. So the
+base's two rounds now route so (``flow/round_route.sh``), and the held-wire
+route serves only the ECO level, which must leave M5 to M7 as they are.
+For the ECO, an attempt now starts again only when it differs from the one
+before: a held net in a violation of the check is released where the round
+may change it (a signal net whose wires stay on the round's layers), and
+otherwise the violation becomes a routing blockage of the next session.
+Markers within 50 nm of a line of the check's tiles, every seventh
+global-route cell, are counted and left, as gcd-base shows false ones there.
+What the last attempt leaves is written with the route and listed in
+``reports/NAME_route.txt``, and the sign-off routing check judges it.
+
+Run rr-1.2 built the base in a fresh clone of commit b239d45 with ``make
+route`` (the stages up to the detailed route, which the change does not
+touch), and then ``make backend`` from the same build at commit 9cb059f,
+with the rounds' routes on twelve threads. Its clock tree and global route
+gave the figures of tr-1.2c (setup +21.2 and +20.2 ps at SS, hold +14.5 and
++10.1 ps at FF). This machine ran each stage 1.3 to 2.6 times slower than
+tr-1.2b's did: the detailed route took 8,898 s (tr-1.2b 4,994 s), and CI ran
+beside it for 18 minutes.
+
+==================  ========
+Stage               Time (s)
+==================  ========
+Synthesis           138
+Scan replacement    18
+Floorplan           13
+Power grid          77
+Placement           274
+Stitching           157
+Clock tree          497
+Re-stitching        141
+Tree repair         207
+Global route        820
+Detailed route      8,898
+Post-route round 1  240
+Round 1 route       5,549
+Extraction          39
+Post-route round 2  180
+==================  ========
+
+Before the first round the extracted layout had setup +23.8 ps at SS and
+hold +6.1 ps at FF (tr-1.2b: +10.7 and +3.3). The round changed 34 cells
+and took out the wires of 67 nets. Its route stopped in the first attempt
+after 17 minutes with DRT-1231 on the SE pin of
+``u_store0.banks[1].u_bank.write_data[55]``, a register in the store 0
+channel that the round did not touch. The second attempt, with that cell's
+four signal nets taken out as well, ended with 0 router violations and 0
+antenna violations:
+
+.. code-block:: text
+
+   eco: DRT-1231 on u_store0.banks\[1\].u_bank.write_data\[55\]$_DFFE_PP_
+   eco: route attempt 2 of 4
+   eco: 1 cells without access before, wires of 4 nets taken out
+   eco: routed with 0 router violations
+
+Extracted after the round, setup at SS was +22.5 ps and hold at FF +5.9 ps.
+The second round changed 36 cells and took out the wires of 72 nets; its
+route was running when the session ended, so the base has no final layout
+from this run, and neither sign-off run nor the own checks were made. The
+ECO level's route with the new release and blockage steps has not run on
+this base.
+
+10. Status
+==========
 
 Neither level gives SIGNOFF PASS yet. What is open for release 1.2:
 
-- The post-route rounds' routes break corner-spacing and end-of-line rules
-  against held wires (section 7). ``flow/eco_check.tcl`` finds them with
-  the router's rule check, but releasing the held nets in them for another
-  attempt does not converge (section 8).
+- The post-route rounds' routes broke corner-spacing and end-of-line rules
+  against held wires (section 7), and releasing the held nets in them did
+  not converge (section 8). The base's rounds now route on the whole block
+  (section 9), which does not hold the other wires as the plan asks. The
+  ECO level still routes against held wires; its release and blockage steps
+  have run on the kit's example design only.
+- ``make signoff`` has not been run to its end since commit b239d45: run
+  rr-1.2 reached the second post-route round (section 9).
 - The ECO variant with inverters after the new flops (section 8) has
   passed frozen, slack, equiv, rtl and crossings only.
 - The base's sign-off skew is 21.2 ps over release-5's (section 7).

@@ -31,7 +31,12 @@ cells to the base and makes CTRL bit 2, STOP_ON_ERROR, a metal-only ECO on the b
 (Specification, section 4, and Interface Specification, sections 3.5, 6.3, 7 and 9). The flow for
 both levels is on main. Run tr-1.2b, `make signoff` of commit 7f8cf41 from an empty build, built
 both levels; both sign-off runs failed on routing and drc, from the post-route rounds' routes, and
-the ECO's also on rtl, rebuilt and record (`runs/trial-1.2.rst`, section 7).
+the ECO's also on rtl, rebuilt and record (`runs/trial-1.2.rst`, section 7). `make signoff` of
+commit b239d45 stopped in the base's first post-route round with no sign-off run. The base's
+rounds now run the router on the whole block, and an ECO route lists what it cannot clear instead
+of stopping the build (commit d84b422, `runs/trial-1.2.rst`, section 9). Run rr-1.2 has taken
+the base through the first round with that route, with 0 router violations; `make signoff` has not
+yet been run to its end on it.
 
 ## Targets and results
 
@@ -102,9 +107,12 @@ Closed:
   DR-22. Spare cells: 43 clusters of 15 RVT cells (645 cells, 84.0 um2) on a 23.68 um grid derived
   from the row area, placed FIRM after global placement by `flow/spares.tcl`; stitching,
   re-stitching and the chain checks leave the 86 unused spare flops out and print their count. The
-  post-route rounds route only the nets that they open, with every other wire held
-  (`flow/eco_route.sh`; their rule violations are open, below). Both rounds repair setup to 22 ps
-  at SS.
+  base's post-route rounds run the router on the whole block with every wire regular, as release
+  1.1 did (`flow/round_route.sh`), and both repair setup to 22 ps at SS. The ECO level's route
+  holds every other wire (`flow/eco_route.sh`); the router's rule check on each result
+  (`flow/eco_check.tcl`) releases a held net in a violation where the ECO may change it, or turns
+  the violation into a blockage of the next attempt, and what the last attempt leaves is written
+  with the route and listed in `reports/change_route.txt`.
   The STOP_ON_ERROR patch (`eco/rtl.patch`) and bench patch (`eco/tb.patch`) are applied to a copy
   by `make eco-rtl`, mapped onto 15 spares by `flow/eco_change.tcl`, and signed off by
   `signoff/ofd_eco.toml`. In run tr-1.2b the ECO's frozen (no cell added, removed, resized or
@@ -122,13 +130,20 @@ Closed:
   with the setup margin analysis in `runs/release-2.rst`, sections 4 and 5.
 
 Open:
-- Release 1.2 (`runs/trial-1.2.rst`, sections 6 to 8). Run tr-1.2b's base sign-off failed
+- `make signoff` to its end (issue of commit b239d45). Run rr-1.2 routed the base's first
+  post-route round on the whole block with 0 router violations and 0 antenna violations; its
+  second round, the views, both sign-off runs and the own checks were still to run when the
+  session ended (`runs/trial-1.2.rst`, section 9). The ECO route's release and blockage steps
+  were run on the kit's example design only: on M2 to M7 they cleared every violation in four
+  attempts, and on M2 to M4 two were left and listed. Whether the ECO on this base clears its
+  violations is not known.
+- Release 1.2 (`runs/trial-1.2.rst`, sections 6 to 10). Run tr-1.2b's base sign-off failed
   routing (245 corner-spacing and end-of-line violations, 218 of them on nets that the post-route
-  rounds routed against held wires) and drc (120 matching markers in the sampled windows); the
-  rule check of commit 55576c3 finds them, but releasing the held nets in them for another
-  attempt does not converge (317 violations between two nets became 501 on one round). The
-  ECO's rtl check failed on the four registers that it touches, since the new QN-only flops'
-  named nets carried the inverse; with a spare inverter after each new flop (commit below, run
+  rounds routed against held wires) and drc (120 matching markers in the sampled windows). A
+  router session that holds wires as special wiring does not check these rules against them,
+  so the base's rounds no longer hold wires, and release 1.2's aim that a base round route only
+  the nets that it changed, with every other wire held, is not met. The ECO's rtl check failed on
+  the four registers that it touches, since the new QN-only flops' named nets carried the inverse; with a spare inverter after each new flop (commit below, run
   eco-inv) frozen, slack, equiv, rtl and crossings pass, and the ECO's other checks have not been
   run on it.
   The base's sign-off skew is 106.7 ps, 21.2 ps over release-5's (a single register,
@@ -139,9 +154,11 @@ Open:
   `runs/signoff.csv` has no ECO row. check-abstract reports 587 problems at SS on the ECO's views,
   not yet read. No mutant was drawn in the patch's new logic, and the ECO's
   bench moves three datapath runs to further runs, which do not count at a release.
-- The cause of release-5's DRT-1231 inside the router is not known. It did not recur when the same
-  round was routed with the untouched wires held, and a DRT-1231 on an opened net still starts the
-  round's route again with the named cell's nets released.
+- The cause of the DRT-1231 stop inside the router is not known. In run rr-1.2 the first round's
+  route stopped with it after 17 minutes, on the SE pin of
+  `u_store0.banks[1].u_bank.write_data[55]`, a register that the round did not touch, as
+  release-5's did on an SI pin; the retry with that cell's four signal nets taken out routed clean.
+  Each stop costs about half an hour of the round.
 - The SRAM write-data inputs carry 1,608 of release-5's 2,530 hold buffers. The SRAMs were clocked
   35 to 50 ps after their write-data registers at FF; the measured tap of commit 453efe8 brings them
   within 15 ps of those registers' mean arrival (`runs/trial-1.2.rst`, section 6).
