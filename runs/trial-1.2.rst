@@ -594,9 +594,14 @@ antenna violations:
    eco: routed with 0 router violations
 
 Extracted after the round, setup at SS was +22.5 ps and hold at FF +5.9 ps.
-The second round changed 36 cells and took out the wires of 72 nets; its
-route was running when the session ended, so the base has no final layout
-from this run, and neither sign-off run nor the own checks were made. The
+The second round changed 36 cells and took out the wires of 72 nets. Its
+route stopped in the first attempt with DRT-1231 on the same SE pin of
+``u_store0.banks[1].u_bank.write_data[55]``, and its second attempt was
+running when the session ended, so the base has no final layout from this
+run, and neither sign-off run nor the own checks were made. Since the stop
+names the same untouched pin in both rounds, it comes from the layout around
+that register rather than from what a round changes; the cause inside the
+router is still not known. The
 ECO level's route with the new release and blockage steps has not run on
 this base.
 

@@ -132,8 +132,8 @@ Closed:
 Open:
 - `make signoff` to its end (issue of commit b239d45). Run rr-1.2 routed the base's first
   post-route round on the whole block with 0 router violations and 0 antenna violations; its
-  second round, the views, both sign-off runs and the own checks were still to run when the
-  session ended (`runs/trial-1.2.rst`, section 9). The ECO route's release and blockage steps
+  second round's route was in its second attempt, and the views, both sign-off runs and the own
+  checks were still to run, when the session ended (`runs/trial-1.2.rst`, section 9). The ECO route's release and blockage steps
   were run on the kit's example design only: on M2 to M7 they cleared every violation in four
   attempts, and on M2 to M4 two were left and listed. Whether the ECO on this base clears its
   violations is not known.
@@ -154,11 +154,11 @@ Open:
   `runs/signoff.csv` has no ECO row. check-abstract reports 587 problems at SS on the ECO's views,
   not yet read. No mutant was drawn in the patch's new logic, and the ECO's
   bench moves three datapath runs to further runs, which do not count at a release.
-- The cause of the DRT-1231 stop inside the router is not known. In run rr-1.2 the first round's
-  route stopped with it after 17 minutes, on the SE pin of
-  `u_store0.banks[1].u_bank.write_data[55]`, a register that the round did not touch, as
-  release-5's did on an SI pin; the retry with that cell's four signal nets taken out routed clean.
-  Each stop costs about half an hour of the round.
+- The cause of the DRT-1231 stop inside the router is not known. In run rr-1.2 the routes of both
+  rounds stopped with it on the same pin, the SE pin of `u_store0.banks[1].u_bank.write_data[55]`,
+  a register that neither round touched, as release-5's did on an SI pin; in the first round the
+  retry with that cell's four signal nets taken out routed clean. Each stop costs about half an
+  hour of the round.
 - The SRAM write-data inputs carry 1,608 of release-5's 2,530 hold buffers. The SRAMs were clocked
   35 to 50 ps after their write-data registers at FF; the measured tap of commit 453efe8 brings them
   within 15 ps of those registers' mean arrival (`runs/trial-1.2.rst`, section 6).
