@@ -65,6 +65,8 @@ rr-1.2     (9)        clock tree    +21.2       0          +14.5     -          
 rr-1.2     (9)        global route  +20.2       0          +10.1     0           -      -            trial-1.2.rst
 rr-1.2     (9)        detail route  +23.8       0          +6.1      -           0      -            trial-1.2.rst
 rr-1.2     (9)        ECO, round 1  +22.5       0          +5.9      -           0      -            trial-1.2.rst
+ms-1.2     (10)       sign-off      +23.4       0          +10.0     0           0      7,820        trial-1.2.rst
+ms-1.2     (10)       ECO sign-off  +23.4       0          +7.8      0           0      7,820        trial-1.2.rst
 =========  =========  ============  ==========  =========  ========  ==========  =====  ===========  ===================================
 
 (1) The commit that adds ``flow/cts.tcl`` and ``flow/route.tcl``.
@@ -98,3 +100,8 @@ variant that commit 453efe8 holds.
 same build. The detail-route row is the extracted layout before the first
 post-route round, and the round-1 row the extracted layout after it; their
 DRC column is the router's count.
+
+(10) Commit 35ff31f on rr-1.2's build folder, whose stages up to the first
+post-route round it kept by their content stamps, from the second round to
+both sign-off runs (``trial-1.2.rst``, section 10). The area includes the
+84.0 um2 of spare cells.

@@ -58,9 +58,12 @@ eco-pol    The ECO with each new flop storing its register's      rtl passes, eq
            lock,equiv,rtl,frozen,crossings,slack``
 eco-inv    The ECO with a spare inverter after each new flop,     All six checks pass (section 8)
            the same route and checks, then ``--only crossings``
-gcd-*      Round routes on the kit's example design ``gcd``       Section 10
+gcd-*      Round routes on the kit's example design ``gcd``       Section 9
 rr-1.2     ``make route`` in a fresh clone of commit b239d45,     Second post-route round's route
            then ``make backend`` at commit 9cb059f                (section 9)
+ms-1.2     The stages of ``make signoff`` at commit 35ff31f on    Both sign-off runs and own checks
+           rr-1.2's build folder, from the second post-route      (section 10)
+           round on
 =========  =====================================================  ==================================
 
 3. Spare Cells
@@ -597,35 +600,180 @@ Extracted after the round, setup at SS was +22.5 ps and hold at FF +5.9 ps.
 The second round changed 36 cells and took out the wires of 72 nets. Its
 route stopped in the first attempt with DRT-1231 on the same SE pin of
 ``u_store0.banks[1].u_bank.write_data[55]``, and its second attempt was
-running when the session ended, so the base has no final layout from this
-run, and neither sign-off run nor the own checks were made. Since the stop
-names the same untouched pin in both rounds, it comes from the layout around
-that register rather than from what a round changes; the cause inside the
-router is still not known. The
-ECO level's route with the new release and blockage steps has not run on
-this base.
+running when that session ended. Run ms-1.2 (section 10) takes the same
+build folder on from there.
 
-10. Status
+10. Run ms-1.2
+==============
+
+Run ms-1.2 ran the stages of ``make signoff`` at commit 35ff31f on rr-1.2's
+build folder, without the target's first step, which empties the build
+folders: ``make backend``, ``signoff run signoff/ofd.toml`` beside ``make -k
+own-checks``, then ``make eco-backend``, ``signoff run signoff/ofd_eco.toml``
+beside ``make -k own-checks-eco``. Commit 35ff31f differs from 9cb059f only in
+documents. The stamp of each stage compares the content of its inputs, and
+every stamp up to the first post-route round matched rr-1.2's, so those
+stages were kept. The make started at the second round's target, whose
+database rr-1.2 had not written: the extraction after the first round, the
+second round and its route. The run is therefore not a single ``make
+signoff`` from an empty build folder. The times below are this run's; those
+of the kept stages are rr-1.2's (section 9). Beside it ran
+only the example-design routes below, on one or two cores, and
+single-thread reads of its databases.
+
+==================  ========
+Stage               Time (s)
+==================  ========
+Extraction          58
+Post-route round 2  228
+Round 2 route       6,007
+Finish              24
+Views, SS and FF    373 and 414
+Views, func, shift  44 and 41
+Base sign-off run   1,195
+ECO synthesis       137
+ECO change          13
+ECO route           1,409
+ECO finish          39
+ECO views           385, 340, 45, 36
+ECO sign-off run    1,538
+==================  ========
+
+The second round changed the same 36 cells and 72 nets as in rr-1.2. Its
+route stopped again in the first attempt, after about 25 minutes, with
+DRT-1231 on the SE pin of ``u_store0.banks[1].u_bank.write_data[55]``. The
+second attempt, with that cell's four signal nets taken out, routed with 0
+router violations and 0 antenna violations. That register's neighbours
+(a DECAPx4 and a FILLER cell on its left, a DECAPx6 on its right, all in
+place before the detailed route) and its pins' nets are the same in the
+detailed route's database and in both rounds' open databases, so what the
+rounds change does not reach it; the cause inside the router is not known.
+
+``signoff run signoff/ofd.toml`` on the base:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 1034 s
+   PASS  drc          3 of 3 items passed, 1143 s
+           note: the deck ran on 80 of the die's 396 windows; --seed draws others
+           note: 37150 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS ofd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The base's final layout, drawn by ``flow/layout_picture.py`` in the finish
+stage, is ``runs/ms-1.2-layout.png``.
+
+The own checks of the base passed: xcheck on the RTL and the final netlist,
+scan-shift (9 chains), chain-order (9,632 flops in the listed order, 86
+unused spare flops left out), vt-mix, idle power (0.307 mW, 1.03% of full
+load) and check-abstract (LEF, SS and FF).
+
+The ECO mapped its change onto 17 spares and changed 35 nets, 33 of which
+were routed on M2 to M4 against held wires (``flow/eco_route.sh``). The rule
+check after each attempt (``flow/eco_check.tcl``) gave:
+
+=======  ================  =========  ===========  ==================
+Attempt  Routed and held   Released   Blockages    At a tile's edge
+=======  ================  =========  ===========  ==================
+1        3                 2          1            79
+2        2                 1          1            79
+3        0                 -          -            84
+=======  ================  =========  ===========  ==================
+
+The third attempt left no violation between a routed net and a held one,
+and 0 router violations; ``reports/change_route.txt`` lists the 84 markers
+within 50 nm of the check's tile lines, which the check counts and leaves.
+The sign-off routing check found none of them.
+
+``signoff run signoff/ofd_eco.toml`` on the ECO:
+
+.. code-block:: text
+
+   FAIL  rebuilt      0 of 5 items passed, 1 s
+           fail views/ofd.lef: differs from build/ofd-eco/views/ofd.lef
+   PASS  frozen       15 of 15 items passed, 207 s
+   PASS  equiv        6 of 6 items passed, 253 s
+   PASS  bench        16 of 16 items passed, 306 s
+   PASS  slack        36 of 36 items passed, 328 s
+   PASS  routing      6 of 6 items passed, 882 s
+   PASS  gatesim      24 of 24 items passed, 1149 s
+   PASS  rtl          7 of 7 items passed, 1247 s
+   PASS  drc          3 of 3 items passed, 1490 s
+   PASS  mutants      2 of 2 items passed, 1538 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for ofd_eco: run once with --record, and commit it
+   SIGNOFF FAIL ofd_eco (not signed off): 29 passed; failed: rebuilt, record; not applicable: antenna, levels, faults
+
+Every check of the ECO's design passed. rebuilt fails since ``views/``
+holds release 1.1's views, which differ from the ECO's in the LEF and in
+1,613 to 1,631 entries of each Liberty view, and record since
+``runs/signoff.csv`` has no row for ``ofd_eco``: both are records of a
+release. So ``make signoff`` of this build would exit with status 1. The
+ECO's own checks passed: xcheck, scan-shift, chain-order (9,634 flops),
+vt-mix, idle power and check-abstract (LEF, SS and FF). On tr-1.2b's ECO
+views, check-abstract's SS comparison had reported 587 problems.
+
+Both levels against release-5, from the sign-off reports (``report.json``)
+and ``scripts/hold_buffers.tcl``, ``scripts/vt_mix.tcl`` and
+``scripts/idle_power.sh`` on the base:
+
+=======================================  ==========================  ==========================  ==========================
+Figure                                   ms-1.2 base                 ms-1.2 ECO                  release-5
+=======================================  ==========================  ==========================  ==========================
+Setup, func, SS / TT / FF                +23.4 / +197.1 / +248.2 ps  +23.4 / +197.1 / +248.5 ps  +21.0 / +202.0 / +255.1 ps
+Hold, func, SS / TT / FF                 +35.5 / +19.8 / +10.0 ps    +35.5 / +19.8 / +7.8 ps     +33.8 / +19.3 / +10.2 ps
+Setup, shift, SS                         +4.49 ns                    +4.49 ns                    +4.49 ns
+Hold, shift, FF                          +10.0 ps                    +7.8 ps                     +10.2 ps
+Placed cells                             49,904 (49,259 without      49,904                      49,450
+                                         spares)
+Cell area                                7,819.6 um2 (7,735.6        7,819.6 um2                 7,752.5 um2
+                                         without spares)
+Hold buffers                             2,300                       -                           2,530
+core_clk skew, SS (sign-off)             113.4 ps                    113.4 ps                    85.5 ps
+core_clk mean insertion, SS              296.9 ps                    296.9 ps                    307.2 ps
+Port skew                                29.8 ps                     29.8 ps                     22.1 ps
+Worst clock-pin slew                     51.8 ps                     51.8 ps                     41.9 ps
+Standard-cell power, throughput run      29.757 mW                   29.759 mW                   29.782 mW
+Static IR drop                           1.18%, 8.3 mV               1.18%, 8.3 mV               1.17%, 8.2 mV
+Vt mix without spares, RVT / LVT / SLVT  84.9 / 13.1 / 2.0%          -                           84.9 / 13.0 / 2.1%
+Mutants, all / control                   28 of 30, 20 of 20          27 of 30, 19 of 20          28 of 30, 20 of 20
+=======================================  ==========================  ==========================  ==========================
+
+Standard-cell power is the sign-off power less the SRAMs' 47.359 mW
+(estimate). The hold buffers were 2,202 after the tree repair, 2,265 after
+global route and the detailed route, 2,266 after the first round and 2,300
+after the second. Against release-5, setup at SS is 2.4 ps better, hold at
+FF 0.2 ps worse on the base and 2.4 ps worse on the ECO, and the hold
+buffers 9.1% fewer; the sign-off skew is 27.9 ps and the port skew 7.7 ps
+above release-5's.
+
+The path of a leftover router violation in ``flow/round_route.tcl``, which
+writes the route and a MISS line, has not run: neither round left one. Two
+bad inputs were tried on the example design's opened route with
+``flow/round_route.sh``: with one cell placed on top of another, the router
+stopped with DRT-0206 (connectivity), and the script exited 1 without
+writing a database; with M3 to M7 blocked over a 1.6 um square in the
+middle of the 8.6 um die, the router still had 9 violations in its third
+iteration after 2.5 hours on one core and was stopped there.
+
+11. Status
 ==========
 
-Neither level gives SIGNOFF PASS yet. What is open for release 1.2:
+The base gives SIGNOFF PASS (run ms-1.2, section 10), and the ECO level
+passes every check but rebuilt and record. What is open for release 1.2:
 
-- The post-route rounds' routes broke corner-spacing and end-of-line rules
-  against held wires (section 7), and releasing the held nets in them did
-  not converge (section 8). The base's rounds now route on the whole block
-  (section 9), which does not hold the other wires as the plan asks. The
-  ECO level still routes against held wires; its release and blockage steps
-  have run on the kit's example design only.
-- ``make signoff`` has not been run to its end since commit b239d45: run
-  rr-1.2 reached the second post-route round (section 9).
-- The ECO variant with inverters after the new flops (section 8) has
-  passed frozen, slack, equiv, rtl and crossings only.
-- The base's sign-off skew is 21.2 ps over release-5's (section 7).
-- check-abstract on the ECO's views: 587 problems at SS, not yet read
-  (section 7).
-- The hold buffers: the SRAM clock tap of commit 453efe8 has been judged at
-  the tree repair and global route only (section 6).
+- ``make signoff`` has not run from an empty build folder since commit
+  b239d45: run ms-1.2 went on from rr-1.2's build, whose stages up to the
+  first round it kept by their content stamps (section 10).
 - The committed views are release 1.1's, and ``runs/signoff.csv`` has no row
   for ``ofd_eco``, so rebuilt and record fail on the ECO until a release
   build is recorded.
+- The base's rounds route on the whole block (section 9), which does not
+  hold the other wires as the plan asks. The ECO level routes against held
+  wires and cleared its violations in three attempts (section 10).
+- Both rounds' routes stop once with DRT-1231 on the same untouched pin, at
+  a cost of about 25 minutes each (section 10).
+- The base's sign-off skew is 27.9 ps over release-5's (section 10).
+- The SRAM clock tap of commit 453efe8 is judged on this build: 2,300 hold
+  buffers against release-5's 2,530 (section 10).
 - Run eco-bench drew no mutant in the new logic of the patch.

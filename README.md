@@ -31,12 +31,14 @@ cells to the base and makes CTRL bit 2, STOP_ON_ERROR, a metal-only ECO on the b
 (Specification, section 4, and Interface Specification, sections 3.5, 6.3, 7 and 9). The flow for
 both levels is on main. Run tr-1.2b, `make signoff` of commit 7f8cf41 from an empty build, built
 both levels; both sign-off runs failed on routing and drc, from the post-route rounds' routes, and
-the ECO's also on rtl, rebuilt and record (`runs/trial-1.2.rst`, section 7). `make signoff` of
-commit b239d45 stopped in the base's first post-route round with no sign-off run. The base's
-rounds now run the router on the whole block, and an ECO route lists what it cannot clear instead
-of stopping the build (commit d84b422, `runs/trial-1.2.rst`, section 9). Run rr-1.2 has taken
-the base through the first round with that route, with 0 router violations; `make signoff` has not
-yet been run to its end on it.
+the ECO's also on rtl, rebuilt and record (`runs/trial-1.2.rst`, section 7). The base's rounds
+now run the router on the whole block, and an ECO route lists what it cannot clear instead of
+stopping the build (commit d84b422, `runs/trial-1.2.rst`, section 9). Run ms-1.2, the stages of
+`make signoff` at commit 35ff31f on the build of run rr-1.2 (whose stages up to the first
+post-route round it kept by their content stamps), gave **SIGNOFF PASS for the base**, 29 checks
+passed, and on the ECO level every check passed but rebuilt and record, which fail until release
+1.2's views and sign-off record are committed (`runs/trial-1.2.rst`, section 10; layout picture
+`runs/ms-1.2-layout.png`).
 
 ## Targets and results
 
@@ -115,8 +117,11 @@ Closed:
   with the route and listed in `reports/change_route.txt`.
   The STOP_ON_ERROR patch (`eco/rtl.patch`) and bench patch (`eco/tb.patch`) are applied to a copy
   by `make eco-rtl`, mapped onto 15 spares by `flow/eco_change.tcl`, and signed off by
-  `signoff/ofd_eco.toml`. In run tr-1.2b the ECO's frozen (no cell added, removed, resized or
-  moved), equiv, crossings, slack, bench (16 of 16), coverage, mutants and gatesim checks passed.
+  `signoff/ofd_eco.toml`. In run ms-1.2 the base gave SIGNOFF PASS (setup +23.4 ps at SS, hold
+  +10.0 ps at FF, 0 router violations, drc 3 of 3), and the ECO (17 spares, 33 nets routed on M2
+  to M4 against held wires in three attempts) passed every check of its design: frozen (no cell
+  added, removed, resized or moved), equiv, rtl, crossings, slack (hold +7.8 ps at FF), bench
+  (16 of 16), coverage, mutants, gatesim, routing and drc. The own checks passed on both levels.
   `scripts/check_abstract.tcl` passes over the open outputs of unused spares.
   Each SRAM's clock tap is chosen by measured arrival at FF (commit 453efe8, Specification,
   section 9.1), which took the hold buffers after the tree repair from 2,583 to 2,202.
@@ -130,35 +135,39 @@ Closed:
   with the setup margin analysis in `runs/release-2.rst`, sections 4 and 5.
 
 Open:
-- `make signoff` to its end (issue of commit b239d45). Run rr-1.2 routed the base's first
-  post-route round on the whole block with 0 router violations and 0 antenna violations; its
-  second round's route was in its second attempt, and the views, both sign-off runs and the own
-  checks were still to run, when the session ended (`runs/trial-1.2.rst`, section 9). The ECO route's release and blockage steps
-  were run on the kit's example design only: on M2 to M7 they cleared every violation in four
-  attempts, and on M2 to M4 two were left and listed. Whether the ECO on this base clears its
-  violations is not known.
-- Release 1.2 (`runs/trial-1.2.rst`, sections 6 to 10). Run tr-1.2b's base sign-off failed
+- `make signoff` has not run from an empty build folder since commit b239d45. Run ms-1.2 took
+  run rr-1.2's build on from the second post-route round to both sign-off runs and the own checks
+  (`runs/trial-1.2.rst`, section 10). Of that build, `make signoff` would exit with status 1,
+  from the ECO's rebuilt and record checks alone: `views/` holds release 1.1's views, which differ
+  from the ECO's in the LEF and in 1,613 to 1,631 entries of each Liberty view, and
+  `runs/signoff.csv` has no row for `ofd_eco`.
+- The path of `flow/round_route.tcl` that writes a route with leftover router violations and a
+  MISS line has not run: no round left one, and the two bad inputs tried on the kit's example
+  design did not reach it (one stopped the router with DRT-0206, the other was stopped after 2.5
+  hours).
+- Release 1.2 (`runs/trial-1.2.rst`, sections 6 to 11). Run tr-1.2b's base sign-off failed
   routing (245 corner-spacing and end-of-line violations, 218 of them on nets that the post-route
   rounds routed against held wires) and drc (120 matching markers in the sampled windows). A
   router session that holds wires as special wiring does not check these rules against them,
   so the base's rounds no longer hold wires, and release 1.2's aim that a base round route only
   the nets that it changed, with every other wire held, is not met. The ECO's rtl check failed on
-  the four registers that it touches, since the new QN-only flops' named nets carried the inverse; with a spare inverter after each new flop (commit below, run
-  eco-inv) frozen, slack, equiv, rtl and crossings pass, and the ECO's other checks have not been
-  run on it.
-  The base's sign-off skew is 106.7 ps, 21.2 ps over release-5's (a single register,
-  `beat_step[0]`, behind a cloned gate and four delay buffers), and its hold buffers 2,678, 5.9%
-  over; the new SRAM clock tap is judged only at the tree repair and global route (2,265 hold
-  buffers there, release-5 2,412). Setup +26.1 ps at SS and hold +10.1 ps at FF, and cells, area
-  and standard-cell power within 0.4% of release-5's. The committed views are release 1.1's, and
-  `runs/signoff.csv` has no ECO row. check-abstract reports 587 problems at SS on the ECO's views,
-  not yet read. No mutant was drawn in the patch's new logic, and the ECO's
+  the four registers that it touches, since the new QN-only flops' named nets carried the
+  inverse; a spare inverter now follows each new flop, and with it rtl passed in run ms-1.2.
+  In run ms-1.2 the base's sign-off skew is 113.4 ps, 27.9 ps over release-5's (in tr-1.2b,
+  106.7 ps, the latest register `beat_step[0]` behind a cloned gate and four delay buffers), and
+  its port skew 29.8 ps against 22.1 ps; both meet the sign-off's limits. Its hold buffers are
+  2,300, 9.1% below release-5's 2,530. Setup +23.4 ps at SS and hold +10.0 ps at FF (ECO +7.8
+  ps); cells, area and standard-cell power without spares are within 0.4% of release-5's (49,259
+  cells, 7,735.6 um2 and 29.757 mW, against 49,450, 7,752.5 um2 and 29.782 mW). The committed
+  views are release 1.1's, and
+  `runs/signoff.csv` has no ECO row. No mutant was drawn in the patch's new logic, and the ECO's
   bench moves three datapath runs to further runs, which do not count at a release.
-- The cause of the DRT-1231 stop inside the router is not known. In run rr-1.2 the routes of both
-  rounds stopped with it on the same pin, the SE pin of `u_store0.banks[1].u_bank.write_data[55]`,
-  a register that neither round touched, as release-5's did on an SI pin; in the first round the
-  retry with that cell's four signal nets taken out routed clean. Each stop costs about half an
-  hour of the round.
+- The cause of the DRT-1231 stop inside the router is not known. In runs rr-1.2 and ms-1.2 the
+  routes of both rounds stopped with it on the same pin, the SE pin of
+  `u_store0.banks[1].u_bank.write_data[55]`, a register that neither round touched and whose
+  neighbours and nets are the same as at the detailed route, as release-5's did on an SI pin; in
+  both rounds the retry with that cell's four signal nets taken out routed with 0 router
+  violations. Each stop costs 17 to 25 minutes of the round.
 - The SRAM write-data inputs carry 1,608 of release-5's 2,530 hold buffers. The SRAMs were clocked
   35 to 50 ps after their write-data registers at FF; the measured tap of commit 453efe8 brings them
   within 15 ps of those registers' mean arrival (`runs/trial-1.2.rst`, section 6).
