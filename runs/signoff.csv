@@ -6,17 +6,17 @@ ofd,bench_latency_cycles,16
 ofd,bench_load_end_ns,35879
 ofd,bench_load_start_ns,220
 ofd,bench_step_cycles,2060
-ofd,cell_area_um2,7752.54
+ofd,cell_area_um2,7819.63
 ofd,core_area_um2,35491
 ofd,die_area_um2,37147.5
 ofd,excepted_endpoints,280
 ofd,exceptions,13
-ofd,hold_slack_ns,0.010169
+ofd,hold_slack_ns,0.00996
 ofd,max_delays_ns,15
 ofd,period_ns,1
-ofd,power_mw,77.1661
-ofd,setup_slack_ns,0.020965
+ofd,power_mw,77.1151
+ofd,setup_slack_ns,0.023446
 ofd,step_cycles_per_ideal,1.00586
 ofd,synth_cells,45697
 ofd,timed_endpoints,41160
-ofd,wire_length_um,531523
+ofd,wire_length_um,533868
