@@ -13,9 +13,11 @@ Under uniform flow a frame takes about 17,000 core_clk cycles (17 us) at
 LANES = 8.
 
 The outline was fixed at RTL freeze (Specification, section 14.1) and is listed
-below. The figures in these notes come from run release-5, the clean
-``make signoff`` of release 1.1 (Run Record: Release 1.1), unless a row names
-another run. Release 1.0's figures are in Run Record: Release 1.0. Figures that rest on the SRAM's typical-only view are marked as estimates.
+below. The figures in these notes come from the ECO level of run release-6,
+the clean ``make signoff`` of release 1.2 (Run Record: Release 1.2), whose
+views are the ones handed off, unless a row names another run. Release 1.1's
+figures are in Run Record: Release 1.1 and release 1.0's in Run Record:
+Release 1.0. Figures that rest on the SRAM's typical-only view are marked as estimates.
 
 =====================  ==============================
 Item                   Value
@@ -24,7 +26,7 @@ Die                    214.974 um x 172.800 um
 Core                   210.654 um x 168.480 um
 Die area               37,147.5 um2
 Origin                 Lower left corner, at 0, 0
-Placed cells           49,450 standard cells and 8 SRAMs
+Placed cells           49,904 standard cells, 645 of them spares, and 8 SRAMs
 =====================  ==============================
 
 2. Pins and Routing
@@ -61,11 +63,12 @@ Item                           Figure                                           
 =============================  =====================================================  ===========
 SRAMs                          3 mW each, 24 mW per instance, assumed by the grid     limit
                                design and the drop analysis
-Power in the throughput run    77.2 mW, of which 47.3 mW SRAM (estimate)              release-5
-Idle standard-cell power       0.316 mW, 1.06% of full load (target at most 15%)      release-5
-Static drop inside the macro   1.17%, 8.2 mV, an estimate (target at most 3%)         release-5
-Vt mix                         84.9% RVT, 13.0% LVT, 2.1% SLVT (targets SLVT at       release-5
-                               most 28%, RVT at least 35%)
+Power in the throughput run    77.1 mW, of which 47.4 mW SRAM (estimate)              release-6
+Idle standard-cell power       0.308 mW, 1.03% of full load (target at most 15%)      release-6
+Static drop inside the macro   1.18%, 8.3 mV, an estimate (target at most 3%)         release-6
+Vt mix                         84.9% RVT, 13.1% LVT, 2.0% SLVT of the cells other     release-6
+                               than spares (targets SLVT at most 28%, RVT at least
+                               35%)
 =============================  =====================================================  ===========
 
 The drop is measured with every M9 strap of the macro as a source, so the chip's
@@ -95,18 +98,19 @@ reg_ack at 0.
 
 The insertion delay inside the macro, from the clock pin to the mean arrival at
 the registers, is listed below for each of the two instances, which are copies
-of the same views (run release-5, the sign-off figures from the extracted
+of the same views (run release-6, the sign-off figures from the extracted
 parasitics). Clock skew is the sign-off figure over all register clock pins
 for core_clk, and that of ``scripts/clock_report.tcl`` on the final layout for
-reg_clk. The clock tree of release 1.1 has a branch down each SRAM channel, and
-its core_clk insertion at SS is 9.8 ps later than release 1.0's (297.4 ps).
+reg_clk. The clock tree has a branch down each SRAM channel, and release 1.2's
+core_clk insertion at SS is 10.3 ps earlier than release 1.1's (307.2 ps),
+with 27.9 ps more skew.
 
 ===========  ==========  ==========  ==========  ==========  ==========
 Instance     Clock       SS          TT          FF          Skew, SS
 ===========  ==========  ==========  ==========  ==========  ==========
-First path   core_clk    307.2 ps    235.7 ps    198.5 ps    85.5 ps
+First path   core_clk    296.9 ps    227.2 ps    190.9 ps    113.4 ps
 First path   reg_clk     43.0 ps     32.4 ps     26.9 ps     1.5 ps
-Second path  core_clk    307.2 ps    235.7 ps    198.5 ps    85.5 ps
+Second path  core_clk    296.9 ps    227.2 ps    190.9 ps    113.4 ps
 Second path  reg_clk     43.0 ps     32.4 ps     26.9 ps     1.5 ps
 ===========  ==========  ==========  ==========  ==========  ==========
 

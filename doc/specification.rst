@@ -863,9 +863,9 @@ Cells are counted over placed standard cells other than fill, tap and decap.
 Synthesis therefore maps to RVT and LVT first, timing repair brings in SLVT only
 on the paths that need it, and cells with slack are swapped to RVT after routing.
 
-The routed layout already meets the mix without a swap (84.9% RVT, 13.0% LVT
-and 2.1% SLVT of 49,450 cells in the own check of run release-5, release
-1.1), because synthesis maps to RVT first and repair added few SLVT
+The routed layout already meets the mix without a swap (84.9% RVT, 13.1% LVT
+and 2.0% SLVT of the 49,259 cells other than spares in the own check of run
+release-6, release 1.2), because synthesis maps to RVT first and repair added few SLVT
 cells. No Vt swap stage is therefore run.
 
 17. Verification
@@ -1020,9 +1020,11 @@ that holds the placed design and the flow's settings to the floorplan and scan
 targets. ``make signoff`` rebuilds the macro from a clean
 checkout to GDS and runs the sign-off command and the project's own scripts.
 
-The design is signed off at release 1.1, commit 04297ca. Run release-5,
-``make signoff`` in a clean clone of commit f075006 with an empty build folder,
-built every stage to the views, and every own check passed. Once the views and
-the sign-off record of that build were committed, the release run of the
-sign-off command on the same build gave SIGNOFF PASS with nothing pending. The
-earlier release, 1.0, is commit db9dab6 (run release-4).
+The design is signed off at release 1.2, commit 2f9ee50, at both levels, the
+base and the STOP_ON_ERROR ECO. Run release-6, ``make signoff`` in a fresh
+clone of commit 164c477 with empty build folders, built both levels to their
+views, and every own check passed. Once the ECO level's views and the
+sign-off record of that build were committed, the release run of the
+sign-off command on the same build gave SIGNOFF PASS with nothing pending for
+each level. The earlier releases are 1.1, commit 04297ca (run release-5), and
+1.0, commit db9dab6 (run release-4).

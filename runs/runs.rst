@@ -67,6 +67,11 @@ rr-1.2     (9)        detail route  +23.8       0          +6.1      -          
 rr-1.2     (9)        ECO, round 1  +22.5       0          +5.9      -           0      -            trial-1.2.rst
 ms-1.2     (10)       sign-off      +23.4       0          +10.0     0           0      7,820        trial-1.2.rst
 ms-1.2     (10)       ECO sign-off  +23.4       0          +7.8      0           0      7,820        trial-1.2.rst
+release-6  164c477    clock tree    +21.2       0          +14.5     -           -      -            release-1.2.rst
+release-6  164c477    global route  +20.2       0          +10.1     0           -      -            release-1.2.rst
+release-6  164c477    detail route  +23.8       0          +6.1      -           0      -            release-1.2.rst
+release-6  164c477    sign-off      +23.4       0          +10.0     0           0      7,820        release-1.2.rst
+release-6  164c477    ECO sign-off  +23.4       0          +7.8      0           0      7,820        release-1.2.rst
 =========  =========  ============  ==========  =========  ========  ==========  =====  ===========  ===================================
 
 (1) The commit that adds ``flow/cts.tcl`` and ``flow/route.tcl``.
@@ -104,4 +109,9 @@ DRC column is the router's count.
 (10) Commit 35ff31f on rr-1.2's build folder, whose stages up to the first
 post-route round it kept by their content stamps, from the second round to
 both sign-off runs (``trial-1.2.rst``, section 10). The area includes the
+84.0 um2 of spare cells.
+
+Run release-6 is ``make signoff`` in a fresh clone of commit 164c477 with an
+empty build folder, the build of release 1.2. Its detail-route row is the
+extracted layout before the first post-route round, and its areas include the
 84.0 um2 of spare cells.

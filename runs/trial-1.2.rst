@@ -759,21 +759,16 @@ iteration after 2.5 hours on one core and was stopped there.
 11. Status
 ==========
 
-The base gives SIGNOFF PASS (run ms-1.2, section 10), and the ECO level
-passes every check but rebuilt and record. What is open for release 1.2:
+Release 1.2 is signed off at both levels by run release-6, ``make signoff``
+in a fresh clone of commit 164c477 with empty build folders (Run Record:
+Release 1.2). Its stages repeat runs rr-1.2 and ms-1.2 figure for figure.
+What stays open from these trials:
 
-- ``make signoff`` has not run from an empty build folder since commit
-  b239d45: run ms-1.2 went on from rr-1.2's build, whose stages up to the
-  first round it kept by their content stamps (section 10).
-- The committed views are release 1.1's, and ``runs/signoff.csv`` has no row
-  for ``ofd_eco``, so rebuilt and record fail on the ECO until a release
-  build is recorded.
 - The base's rounds route on the whole block (section 9), which does not
-  hold the other wires as the plan asks. The ECO level routes against held
-  wires and cleared its violations in three attempts (section 10).
+  hold the other wires as the plan asks.
 - Both rounds' routes stop once with DRT-1231 on the same untouched pin, at
-  a cost of about 25 minutes each (section 10).
+  a cost of about 25 minutes each (section 10); its cause is not known.
+- The path of ``flow/round_route.tcl`` that writes a route with leftover
+  router violations has not run (section 10).
 - The base's sign-off skew is 27.9 ps over release-5's (section 10).
-- The SRAM clock tap of commit 453efe8 is judged on this build: 2,300 hold
-  buffers against release-5's 2,530 (section 10).
 - Run eco-bench drew no mutant in the new logic of the patch.
