@@ -708,7 +708,8 @@ Every check of the ECO's design passed. rebuilt fails since ``views/``
 holds release 1.1's views, which differ from the ECO's in the LEF and in
 1,613 to 1,631 entries of each Liberty view, and record since
 ``runs/signoff.csv`` has no row for ``ofd_eco``: both are records of a
-release. So ``make signoff`` of this build would exit with status 1. The
+release. So the recipe of ``make signoff`` on this build would end with
+status 1, and make with status 2. The
 ECO's own checks passed: xcheck, scan-shift, chain-order (9,634 flops),
 vt-mix, idle power and check-abstract (LEF, SS and FF). On tr-1.2b's ECO
 views, check-abstract's SS comparison had reported 587 problems.
